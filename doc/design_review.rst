@@ -1,0 +1,196 @@
+Grenadine-FTR design review
+===========================
+
+Each row is a concrete case that breaks the plan as it first stood, worked through step by step.
+The fix column gives what ``doc/plan.rst`` and ``doc/interface.rst`` now specify, or the reason
+why nothing changes. Bench runs are named by their ``+test`` plusarg, and the cases they play are
+in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The comb update issued the symbol 0 and symbol 1 updates of a tone on consecutive cycles.
+       256 tones took 512 cycles against the fixed rate of one tone per cycle.
+     - high
+     - Separate passes for symbol 0 and symbol 1, each at one tone per cycle. A word now comes back
+       at distance 1, 2 or 3 when ``TONE_COUNT`` is 1, 2 or 3, and the compute stage forwards from
+       the write stage and the two writes before it.
+     - ``test=tones`` (tones1, tones2, tones3) and ``test=workload`` against the model with
+       ``COMB_DATA`` readback. Assertion on a same-address read and write in one cycle. Comb
+       update unit test for one tone per cycle.
+   * - R2
+     - ``rx_clk2`` stops 300 samples into symbol 0. A stopped clock asserts no reset, the lane
+       stayed present, and capture waited for its last sample indefinitely.
+     - high
+     - Presence follows activity, and the synchronised write pointer must move within 16 core
+       cycles. An absent lane is flushed, held in reset for 64 core cycles, left out, flagged in
+       ``rpt_status`` and rejoins at its next strobe.
+     - ``test=lanestop`` (lanestop) expects a report within 60,000 cycles of the last present
+       lane's last sample with bit 2 set, restarts the clock with a runt pulse and expects lane 2
+       back only at its next strobe and in the next occasion.
+   * - R3
+     - With ``hresetn`` through a two-flop synchroniser in the hclk domain, the address phases in
+       the two hclk cycles after release were ignored while ``hreadyout`` was high and ``hresp``
+       OKAY. Two writes were lost.
+     - high
+     - The hclk domain, including the hclk side of the register port, uses ``hresetn`` directly
+       and leaves reset with it. ``hresetn`` is synchronised only toward the core. A transfer while
+       the port is in reset gets the two-cycle ERROR.
+     - ``test=resets`` writes two registers in the two cycles after ``hresetn`` releases and reads
+       them back. With ``core_rst_n`` alone it expects ERROR until the port leaves reset, then
+       correct data.
+   * - R4
+     - ``core_rst_n`` falling 5 ns into a core cycle cleared ``ssb_ready`` and part of the report
+       payload inside the neighbour's 3.4 ns window.
+     - medium
+     - The core domain asserts and releases its reset on ``core_clk`` edges. Only the lane domains
+       assert at once. A handshake at the edge where the reset asserts counts for the neighbour.
+     - Timing of the reset-to-port paths at both corners. ``test=resets`` asserts ``core_rst_n``
+       at each phase of a core cycle with both handshakes active, and its neighbour model checks
+       each counted handoff and each whole report.
+   * - R5
+     - ``hresetn`` alone cleared the core side of the request FIFO asynchronously inside the setup
+       window of a pop. The bridge combined the address of one entry with the data of another and
+       wrote a wrong register.
+     - medium
+     - The core side of both FIFOs and the bridge command registers take ``hresetn`` through
+       ``u_core_port_reset_sync``, asserted on a core edge. The register file stays on
+       ``core_rst_n``.
+     - ``test=resets`` moves ``hresetn`` across each core-cycle phase around a pop and reads back
+       all registers.
+   * - R6
+     - With a floor shift, ``alpha`` = 4, H = 1,000 and Hn = 1,015, H does not move. With noise the
+       average settles up to (2^alpha - 1)/2 LSB low on every tone, and the IFFT gathers the bias
+       into a false path at delay 0.
+     - medium
+     - IIR rounded to nearest with ``R = 2^(alpha-1)``.
+     - ``model/check_iir.py`` (``make model``) holds constant Hn plus noise at ``alpha`` = 6 over
+       500 occasions within 1 LSB and shows the floor shift failing. ``test=weakpath40`` expects
+       the leading edge at bin 40 (``rpt_timing`` 624 to 640).
+   * - R7
+     - A 100 um comb channel of 685 um at 53% holds 36,000 um2, against at least 51,600 um2 for the
+       read registers, pipeline flops, two correlator multipliers and hold buffers.
+     - medium
+     - The lower comb macro moves to y 1,400 for a 190 um channel (170 um inside the halos) that
+       holds only the read registers, the IIR stage with its forwarding and the write path. The
+       descrambler, LS estimate and correlator sit in the estimator block at the channel's mouth.
+     - Synthesised area of the channel's cells against the channel. Cell density in the channel
+       from the floorplan check after placement.
+   * - R8
+     - The locked cell count is 62,000, twice the 31,000 estimate, so synthesis could grow to
+       93,000 cells without a check failing.
+     - medium
+     - None. The locked figure is a ceiling against gross growth, because synthesis settings alone
+       move the count by half. The design is sized against about 31,000 cells for
+       ``BUTTERFLIES`` = 1.
+     - First synthesis count against 31,000, recorded in ``runs/`` and in the README target table.
+   * - R9
+     - 53% utilisation over the L reads as 46.6% in the ``signoff`` figure, which divides by the
+       bounding box.
+     - medium
+     - The project's floorplan check measures over the L and prints both figures.
+     - CI floorplan check after placement.
+   * - R10
+     - The columns were 784.00 um wide for 784.48 um macros and the comb region 685 um for 685.49
+       um. Every macro touched a cell region with no keep-out.
+     - medium
+     - Macro origins from the LEF sizes with a 10 um halo on each side that faces cells.
+     - CI floorplan check (macro box plus halo inside the L and out of the notch, halos clear of
+       the cell regions). ``signoff`` placement and macro checks.
+   * - R11
+     - A frequency residual of 25 Hz turns the common phase of Hn by 90 degrees from one occasion
+       to the next (10 ms). With ``alpha`` = 4 the average of turning vectors shrinks, and the
+       comb estimate falls toward zero instead of gaining SNR.
+     - high
+     - Pass A measures the common phase between Hn_0 and H with ``cordic_angle`` and rotates Hn
+       before the average. It is skipped on a load pass.
+     - ``test=residual`` (residual25hz, four occasions against the model). ``model/check_phase.py``
+       compares the aligned and the unaligned average.
+   * - R12
+     - After an occasion with 256 tones, an occasion with ``TONES`` = 156 leaves slots 156 to 255
+       with old estimates (or power-up contents after a reset). An IFFT over all 256 slots adds
+       them, and the profile gains false paths.
+     - medium
+     - IFFT stage 0 forces ``X[k]`` = 0 for k at or above ``TONE_COUNT`` in its read path.
+     - ``test=tones156`` (256 tones, then 156, with all 1,024 comb words read back).
+   * - R13
+     - Lane 2's clock runs but its strobe is missing. The pointer moves, the activity rule kept
+       the lane present, it took part, never reached its window index and held the occasion open.
+     - high
+     - A lane is present only after a strobe and while fewer than ``FRAME_LEN`` + 1,024 samples
+       have passed since its last strobe. A lane that shows its second strobe after arming
+       without having opened its windows is dropped.
+     - ``test=lanestop`` (nostrobe), lane 2 left out and flagged, ``rpt_status`` 0x84 then 0x04.
+   * - R14
+     - Lane 3 is absent in the first occasion after a clear. A single first-occasion flag made
+       that occasion the load pass and then cleared. When lane 3 returns, pass 0 averages its Hn
+       onto uninitialised comb words.
+     - medium
+     - ``load_pending`` per lane, set by reset and ``CTRL.clear`` and cleared only by that lane's
+       load pass. A lane that is left out keeps its flag.
+     - ``test=residual`` (rejoin), lane 3 loads in the occasion after its return, ``rpt_status``
+       0x88 then 0x80, comb words against the model.
+   * - R15
+     - The drop rule looked only at window 0. With ``FRAME_LEN`` = 2,800, slot start 0 and
+       ``WIN1`` = 3,000, a lane opens window 0, its index restarts at each strobe before reaching
+       3,000, and the lane is neither complete nor dropped. The occasion does not report.
+     - high
+     - A lane that shows its second strobe after arming without having opened both windows is
+       dropped.
+     - Not covered yet. A bench occasion with ``WIN1`` beyond the frame must report with
+       ``rpt_status`` 0x3F.
+   * - R16
+     - Arming opens each window at the next matching index and knows nothing of the frame. Lane 0
+       arrives 16 samples before lane 3. If arming falls when lane 0 is at index ``start_0`` + 5 and
+       lane 3 at ``start_0`` - 11, lane 3 captures this frame and lane 0 the next, and the profile
+       adds two frames. If arming falls between ``start_0`` and ``start_1``, window 1 comes from this
+       frame and window 0 from the next, and C measures the phase across a frame.
+     - medium
+     - The handoff placement zone is part of the handoff interface, and the block does not check
+       it. A guard in capture control that skips a frame when a lane reaches ``start_0`` within 32
+       samples of arming, and opens window 1 only after window 0, would remove the rule. It is not
+       adopted.
+     - The bench offers each handoff inside the zone (every case). A handoff outside the zone has
+       no defined result and is not tested.
+   * - R17
+     - After reset, occasion 1 takes ``load_pending`` = 1111. Software writes ``CTRL.clear`` during
+       the FFT of lane 0. Lane 0's load pass then clears ``load_pending[0]``, and occasion 2
+       averages lane 0 onto the estimate that the clear was meant to discard.
+     - medium
+     - A ``CTRL.clear`` written after the handoff keeps the occasion's load passes from clearing the
+       flags. The next occasion loads every lane that takes part.
+     - Not covered yet. The cases write ``CTRL.clear`` only between occasions. A clear during an
+       occasion, followed by an occasion with ``rpt_status`` bit 7 and loaded comb words, is to be
+       added to ``test=residual``.
+   * - R18
+     - After reset, occasion 1 runs with ``TONES`` = 156 and its load passes clear ``load_pending``.
+       Occasion 2 runs with ``TONES`` = 256, and pass 0 averages slots 156 to 255 onto power-up
+       contents, which at ``alpha`` = 4 take tens of occasions to decay.
+     - low
+     - None in hardware. Software writes ``CTRL.clear`` after raising ``TONES`` or changing the tone
+       plan. A per-lane count of loaded tones would cost 36 flops and a compare per tone, and an
+       average across a change of tone plan has no meaning.
+     - ``test=tones156`` shows that lowering ``TONES`` is safe. The rule for raising it is a
+       software rule and has no test.
+   * - R19
+     - Lane 1 symbol 1 spans y 1,084.02 to 1,275.36 and its halo reaches 1,285.36, while the
+       register block started at y 1,285. The estimator block overlapped the halo of lane 2 symbol
+       1 in the same way. The halo test fails by 0.36 um.
+     - low
+     - The register block, the estimator block and the handoff strip start at y 1,285.36.
+     - CI floorplan check (halos clear of the cell regions).
+   * - R20
+     - After reset, enable and a handoff with the register reset values, window 0 covers the
+       slot's first 1,024 samples and window 1 starts 1,100 samples in. Neither holds symbol 4
+       or symbol 8, which ``SYMBOLS`` selects, and the report is noise.
+     - low
+     - None. The reset values are placeholders, and software programs the windows for the cell
+       before it sets ``CTRL.enable`` (software note in ``doc/interface.rst``).
+     - Each bench case programs ``WIN0`` and ``WIN1``.
