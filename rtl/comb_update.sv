@@ -61,13 +61,6 @@ module comb_update (
         DRAIN
     } state_t;
 
-    typedef struct packed {
-        logic       valid;
-        logic [1:0] pass;
-        logic [7:0] tone;
-        logic       last;
-    } tone_tag_t;
-
     logic gated_clk;
     logic finish;
 
@@ -257,35 +250,43 @@ module comb_update (
     assign read_symbol0 = issue_valid && (issue_pass != PASS_SYMBOL1);
     assign read_symbol1 = issue_valid && (issue_pass == PASS_CORRELATE || issue_pass == PASS_SYMBOL1);
 
-    always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            cap_men[l][0] = lane_select[l] && read_symbol0;
-            cap_men[l][1] = lane_select[l] && read_symbol1;
-            for (int s = 0; s < 2; s++) begin
-                cap_wen[l][s]  = 1'b0;
-                cap_addr[l][s] = cap_men[l][s] ? capture_word : 9'd0;
-                cap_din[l][s]  = 64'd0;
-                cap_bm[l][s]   = 64'd0;
-            end
+    for (genvar l = 0; l < 4; l++) begin : g_capture
+        assign cap_men[l][0] = lane_select[l] && read_symbol0;
+        assign cap_men[l][1] = lane_select[l] && read_symbol1;
+
+        for (genvar s = 0; s < 2; s++) begin : g_symbol
+            assign cap_wen[l][s]  = 1'b0;
+            assign cap_addr[l][s] = cap_men[l][s] ? capture_word : 9'd0;
+            assign cap_din[l][s]  = 64'd0;
+            assign cap_bm[l][s]   = 64'd0;
         end
     end
 
     // TONE PIPELINE
-    // tag[n] belongs to the tone issued n cycles earlier.
-    tone_tag_t tag [1:8];
+    // tag_*[n] belong to the tone issued n cycles earlier.
+    logic       tag_valid [1:8];
+    logic [1:0] tag_pass [1:8];
+    logic [7:0] tag_tone [1:8];
+    logic       tag_last [1:8];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int n = 1; n <= 8; n++) begin
-                tag[n] <= '0;
+                tag_valid[n] <= 1'b0;
+                tag_pass[n]  <= PASS_ALIGN;
+                tag_tone[n]  <= 8'd0;
+                tag_last[n]  <= 1'b0;
             end
         end else begin
-            tag[1].valid <= issue_valid;
-            tag[1].pass  <= issue_pass;
-            tag[1].tone  <= issue_tone;
-            tag[1].last  <= issue_last;
+            tag_valid[1] <= issue_valid;
+            tag_pass[1]  <= issue_pass;
+            tag_tone[1]  <= issue_tone;
+            tag_last[1]  <= issue_last;
             for (int n = 2; n <= 8; n++) begin
-                tag[n] <= tag[n - 1];
+                tag_valid[n] <= tag_valid[n - 1];
+                tag_pass[n]  <= tag_pass[n - 1];
+                tag_tone[n]  <= tag_tone[n - 1];
+                tag_last[n]  <= tag_last[n - 1];
             end
         end
     end
@@ -303,16 +304,19 @@ module comb_update (
     end
 
     // CAPTURED SAMPLES
-    logic [31:0] symbol0_sample;
-    logic [31:0] symbol1_sample;
+    logic [1:0][63:0] lane_words;
+    logic [31:0]      symbol0_sample;
+    logic [31:0]      symbol1_sample;
+
+    assign lane_words = cap_rdata[lane_index];
 
     always_ff @(posedge gated_clk) begin
         if (tone_base[0]) begin
-            symbol0_sample <= cap_rdata[lane_index][0][63:32];
-            symbol1_sample <= cap_rdata[lane_index][1][63:32];
+            symbol0_sample <= lane_words[0][63:32];
+            symbol1_sample <= lane_words[1][63:32];
         end else begin
-            symbol0_sample <= cap_rdata[lane_index][0][31:0];
-            symbol1_sample <= cap_rdata[lane_index][1][31:0];
+            symbol0_sample <= lane_words[0][31:0];
+            symbol1_sample <= lane_words[1][31:0];
         end
     end
 
@@ -347,20 +351,22 @@ module comb_update (
     logic signed [15:0] angle_cos;
     logic signed [15:0] angle_sin;
     logic               comb_macro;
+    logic [31:0]        comb_word;
 
     assign comb_macro = lane_index[1];
+    assign comb_word  = comb_b_rdata[comb_macro];
 
     always_ff @(posedge gated_clk) begin
-        if (tag[3].pass == PASS_ALIGN || tag[3].pass == PASS_SYMBOL0) begin
+        if (tag_pass[3] == PASS_ALIGN || tag_pass[3] == PASS_SYMBOL0) begin
             multiply_a <= estimate0;
         end else begin
             multiply_a <= estimate1;
         end
 
-        if (tag[3].pass == PASS_ALIGN) begin
-            multiply_b_re <= 17'(signed'(comb_b_rdata[comb_macro][31:16]));
-            multiply_b_im <= comb_b_rdata[comb_macro][15:0];
-        end else if (tag[3].pass == PASS_CORRELATE) begin
+        if (tag_pass[3] == PASS_ALIGN) begin
+            multiply_b_re <= 17'(signed'(comb_word[31:16]));
+            multiply_b_im <= comb_word[15:0];
+        end else if (tag_pass[3] == PASS_CORRELATE) begin
             multiply_b_re <= 17'(signed'(estimate0[31:16]));
             multiply_b_im <= estimate0[15:0];
         end else if (load_flag) begin
@@ -394,8 +400,8 @@ module comb_update (
     logic signed [43:0] sum_re;
     logic signed [43:0] sum_im;
 
-    assign total_re = (tag[6].pass == PASS_ALIGN) ? 44'(alignment_re) : corr_re;
-    assign total_im = (tag[6].pass == PASS_ALIGN) ? 44'(alignment_im) : corr_im;
+    assign total_re = (tag_pass[6] == PASS_ALIGN) ? 44'(alignment_re) : corr_re;
+    assign total_im = (tag_pass[6] == PASS_ALIGN) ? 44'(alignment_im) : corr_im;
     assign sum_re   = total_re + 44'(product_re);
     assign sum_im   = total_im + 44'(product_im);
 
@@ -403,7 +409,7 @@ module comb_update (
         if (launch) begin
             alignment_re <= 42'sd0;
             alignment_im <= 42'sd0;
-        end else if (tag[6].valid && tag[6].pass == PASS_ALIGN) begin
+        end else if (tag_valid[6] && tag_pass[6] == PASS_ALIGN) begin
             alignment_re <= 42'(sum_re);
             alignment_im <= 42'(sum_im);
         end
@@ -411,7 +417,7 @@ module comb_update (
         if (launch && first_lane) begin
             corr_re <= 44'sd0;
             corr_im <= 44'sd0;
-        end else if (tag[6].valid && tag[6].pass == PASS_CORRELATE) begin
+        end else if (tag_valid[6] && tag_pass[6] == PASS_CORRELATE) begin
             corr_re <= sum_re;
             corr_im <= sum_im;
         end
@@ -425,7 +431,7 @@ module comb_update (
     logic [9:0]  table_index;
     logic        table_pending;
 
-    assign angle_start   = tag[7].valid && tag[7].last && tag[7].pass == PASS_ALIGN;
+    assign angle_start   = tag_valid[7] && tag_last[7] && tag_pass[7] == PASS_ALIGN;
     assign angle_rounded = angle + 16'd32;
 
     cordic_angle u_cordic_angle (
@@ -493,7 +499,7 @@ module comb_update (
     logic signed [16:0] adjusted_re;
     logic signed [16:0] adjusted_im;
 
-    assign alpha_next = (load_flag && tag[7].pass == PASS_SYMBOL0) ? 3'd0 : alpha;
+    assign alpha_next = (load_flag && tag_pass[7] == PASS_SYMBOL0) ? 3'd0 : alpha;
     assign rounding   = (alpha_next == 3'd0) ? 17'sd0 : 17'sd1 <<< (alpha_next - 3'd1);
 
     always_ff @(posedge gated_clk) begin
@@ -516,16 +522,16 @@ module comb_update (
     logic [1:0]  forward_select;
     logic        tag8_writes;
 
-    assign tag8_writes = tag[8].valid && tag[8].pass[1];
+    assign tag8_writes = tag_valid[8] && tag_pass[8][1];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             forward_select <= FORWARD_NONE;
-        end else if (tag8_writes && tag[8].tone == tag[7].tone) begin
+        end else if (tag8_writes && tag_tone[8] == tag_tone[7]) begin
             forward_select <= FORWARD_WRITE;
-        end else if (write_valid && write_tone == tag[7].tone) begin
+        end else if (write_valid && write_tone == tag_tone[7]) begin
             forward_select <= FORWARD_PREVIOUS;
-        end else if (previous_valid && previous_tone == tag[7].tone) begin
+        end else if (previous_valid && previous_tone == tag_tone[7]) begin
             forward_select <= FORWARD_SECOND;
         end else begin
             forward_select <= FORWARD_NONE;
@@ -546,7 +552,7 @@ module comb_update (
             FORWARD_WRITE:    current = write_data;
             FORWARD_PREVIOUS: current = previous_data;
             FORWARD_SECOND:   current = second_data;
-            default:          current = comb_b_rdata[comb_macro];
+            default:          current = comb_word;
         endcase
     end
 
@@ -565,13 +571,13 @@ module comb_update (
             previous_valid <= 1'b0;
         end else begin
             write_valid    <= tag8_writes;
-            write_last     <= tag8_writes && tag[8].last && tag[8].pass == PASS_SYMBOL1;
+            write_last     <= tag8_writes && tag_last[8] && tag_pass[8] == PASS_SYMBOL1;
             previous_valid <= write_valid;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        write_tone    <= tag[8].tone;
+        write_tone    <= tag_tone[8];
         write_data    <= {updated_re, updated_im};
         previous_tone <= write_tone;
         previous_data <= write_data;
@@ -589,7 +595,7 @@ module comb_update (
         if (!rst_n) begin
             read_valid <= 1'b0;
         end else begin
-            read_valid <= (issue_valid && issue_pass == PASS_ALIGN) || (tag[5].valid && tag[5].pass[1]);
+            read_valid <= (issue_valid && issue_pass == PASS_ALIGN) || (tag_valid[5] && tag_pass[5][1]);
         end
     end
 
@@ -597,38 +603,52 @@ module comb_update (
         if (issue_valid && issue_pass == PASS_ALIGN) begin
             read_tone <= issue_tone;
         end else begin
-            read_tone <= tag[5].tone;
+            read_tone <= tag_tone[5];
         end
     end
 
     // COMB BUNDLES
-    always_comb begin
-        for (int p = 0; p < 2; p++) begin
-            comb_a_men[p]  = write_valid && (comb_macro == p[0]);
-            comb_a_wen[p]  = comb_a_men[p];
-            comb_a_addr[p] = comb_a_men[p] ? {lane_index[0], write_tone} : 9'd0;
-            comb_a_din[p]  = comb_a_men[p] ? write_data : 32'd0;
-            comb_b_men[p]  = read_valid && (comb_macro == p[0]);
-            comb_b_wen[p]  = 1'b0;
-            comb_b_addr[p] = comb_b_men[p] ? {lane_index[0], read_tone} : 9'd0;
-            comb_b_din[p]  = 32'd0;
-        end
+    for (genvar p = 0; p < 2; p++) begin : g_comb
+        assign comb_a_men[p]  = write_valid && (comb_macro == p);
+        assign comb_a_wen[p]  = comb_a_men[p];
+        assign comb_a_addr[p] = comb_a_men[p] ? {lane_index[0], write_tone} : 9'd0;
+        assign comb_a_din[p]  = comb_a_men[p] ? write_data : 32'd0;
+        assign comb_b_men[p]  = read_valid && (comb_macro == p);
+        assign comb_b_wen[p]  = 1'b0;
+        assign comb_b_addr[p] = comb_b_men[p] ? {lane_index[0], read_tone} : 9'd0;
+        assign comb_b_din[p]  = 32'd0;
     end
 
     // ASSERTIONS
     // A port B read in the same cycle as a port A write of that word returns an undefined
     // word in the macro, so the tone must take a forwarded value when it reaches the update.
-    collision_forwarded: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        $past(read_valid && write_valid && read_tone == write_tone, 2) |-> forward_select != FORWARD_NONE);
+    // The write that met the read is two writes back by then, which only the check needs.
+    logic       second_valid;
+    logic [7:0] second_tone;
 
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_valid <= 1'b0;
+            second_tone  <= 8'd0;
+        end else begin
+            second_valid <= previous_valid;
+            second_tone  <= previous_tone;
+        end
+    end
+
+    collision_forwarded: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        !(tag8_writes && second_valid && second_tone == tag_tone[8] && forward_select == FORWARD_NONE));
+
+    // tag_*[1] hold the tone issued in the previous cycle.
     tone_per_cycle: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        issue_valid && !issue_last |=> issue_valid && issue_pass == $past(issue_pass) && issue_tone == $past(issue_tone) + 8'd1);
+        !(tag_valid[1] && !tag_last[1]
+          && !(issue_valid && issue_pass == tag_pass[1] && issue_tone == tag_tone[1] + 8'd1)));
 
     passes_back_to_back: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        issue_valid && issue_last && (issue_pass == PASS_ALIGN || issue_pass == PASS_SYMBOL0)
-        |=> issue_valid && issue_tone == 8'd0 && issue_pass == $past(issue_pass) + 2'd1);
+        !(tag_valid[1] && tag_last[1] && (tag_pass[1] == PASS_ALIGN || tag_pass[1] == PASS_SYMBOL0)
+          && !(issue_valid && issue_tone == 8'd0 && issue_pass == tag_pass[1] + 2'd1)));
 
     comb_reads_exclusive: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        !(issue_valid && issue_pass == PASS_ALIGN && tag[5].valid && tag[5].pass[1]));
+        !(issue_valid && issue_pass == PASS_ALIGN && tag_valid[5] && tag_pass[5][1]));
 
 endmodule

@@ -35,17 +35,6 @@ module delay_profile (
         FINISH
     } state_t;
 
-    typedef struct packed {
-        logic       valid;
-        logic [7:0] bin;
-        logic [1:0] lane;
-        logic       component;   // 0 squares re, 1 squares im
-        logic       first;       // first square of the bin
-        logic       complete;    // last square of the bin
-        logic       last_bin;
-        logic       window;      // bin takes part in the edge search
-    } square_tag_t;
-
     logic gated_clk;
     logic finish;
 
@@ -111,63 +100,98 @@ module delay_profile (
         bin_word[8:7] = 2'd0;
     endfunction
 
-    always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            for (int s = 0; s < 2; s++) begin
-                cap_men[l][s]  = (s == 0) && issue_valid && !issue_component && (issue_lane == l[1:0]);
-                cap_wen[l][s]  = 1'b0;
-                cap_addr[l][s] = cap_men[l][s] ? bin_word(issue_bin) : 9'd0;
-                cap_din[l][s]  = 64'd0;
-                cap_bm[l][s]   = 64'd0;
-            end
+    logic [8:0] read_word;
+
+    assign read_word = bin_word(issue_bin);
+
+    for (genvar l = 0; l < 4; l++) begin : g_capture
+        assign cap_men[l][0] = issue_valid && !issue_component && (issue_lane == l);
+        assign cap_men[l][1] = 1'b0;
+
+        for (genvar s = 0; s < 2; s++) begin : g_symbol
+            assign cap_wen[l][s]  = 1'b0;
+            assign cap_addr[l][s] = cap_men[l][s] ? read_word : 9'd0;
+            assign cap_din[l][s]  = 64'd0;
+            assign cap_bm[l][s]   = 64'd0;
         end
     end
 
     // SQUARE PIPELINE
-    square_tag_t tag [1:5];
-    logic        edge_found;
+    // tag_*[n] belong to the square issued n cycles earlier.
+    logic       tag_valid [1:5];
+    logic [7:0] tag_bin [1:5];
+    logic [1:0] tag_lane [1:5];
+    logic       tag_component [1:5];   // 0 squares re, 1 squares im
+    logic       tag_first [1:5];       // first square of the bin
+    logic       tag_complete [1:5];    // last square of the bin
+    logic       tag_last_bin [1:5];
+    logic       tag_window [1:5];      // bin takes part in the edge search
+    logic       edge_found;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int n = 1; n <= 5; n++) begin
-                tag[n] <= '0;
+                tag_valid[n] <= 1'b0;
             end
         end else if (edge_found) begin
             for (int n = 1; n <= 5; n++) begin
-                tag[n] <= '0;
+                tag_valid[n] <= 1'b0;
             end
         end else begin
-            tag[1].valid     <= issue_valid;
-            tag[1].bin       <= issue_bin;
-            tag[1].lane      <= issue_lane;
-            tag[1].component <= issue_component;
-            tag[1].first     <= issue_first;
-            tag[1].complete  <= issue_complete;
-            tag[1].last_bin  <= (bins_left == 9'd0);
-            tag[1].window    <= issue_window;
+            tag_valid[1] <= issue_valid;
             for (int n = 2; n <= 5; n++) begin
-                tag[n] <= tag[n - 1];
+                tag_valid[n] <= tag_valid[n - 1];
             end
         end
     end
 
+    always_ff @(posedge gated_clk) begin
+        tag_bin[1]       <= issue_bin;
+        tag_lane[1]      <= issue_lane;
+        tag_component[1] <= issue_component;
+        tag_first[1]     <= issue_first;
+        tag_complete[1]  <= issue_complete;
+        tag_last_bin[1]  <= (bins_left == 9'd0);
+        tag_window[1]    <= issue_window;
+        for (int n = 2; n <= 5; n++) begin
+            tag_bin[n]       <= tag_bin[n - 1];
+            tag_lane[n]      <= tag_lane[n - 1];
+            tag_component[n] <= tag_component[n - 1];
+            tag_first[n]     <= tag_first[n - 1];
+            tag_complete[n]  <= tag_complete[n - 1];
+            tag_last_bin[n]  <= tag_last_bin[n - 1];
+            tag_window[n]    <= tag_window[n - 1];
+        end
+    end
+
+    // SQUARES AND BIN POWER
+    logic [63:0]        lane_word;
     logic [31:0]        sample;
     logic signed [15:0] operand;
     logic signed [31:0] square;
     logic [34:0]        bin_power;
 
-    assign operand = tag[3].component ? sample[15:0] : sample[31:16];
+    always_comb begin
+        case (tag_lane[2])
+            2'd0:    lane_word = cap_rdata[0][0];
+            2'd1:    lane_word = cap_rdata[1][0];
+            2'd2:    lane_word = cap_rdata[2][0];
+            default: lane_word = cap_rdata[3][0];
+        endcase
+    end
+
+    assign operand = tag_component[3] ? sample[15:0] : sample[31:16];
 
     always_ff @(posedge gated_clk) begin
-        if (!tag[2].component) begin
-            if (tag[2].bin[0]) begin
-                sample <= cap_rdata[tag[2].lane][0][63:32];
+        if (!tag_component[2]) begin
+            if (tag_bin[2][0]) begin
+                sample <= lane_word[63:32];
             end else begin
-                sample <= cap_rdata[tag[2].lane][0][31:0];
+                sample <= lane_word[31:0];
             end
         end
         square <= operand * operand;
-        if (tag[4].first) begin
+        if (tag_first[4]) begin
             bin_power <= 35'(unsigned'(square));
         end else begin
             bin_power <= bin_power + 35'(unsigned'(square));
@@ -215,16 +239,16 @@ module delay_profile (
     assign equal      = (difference == 37'd0);
 
     // PEAK AND LEADING EDGE
-    logic       bin_complete;
-    logic [7:0] peak_bin;
-    logic [4:0] shift_left;
+    logic        bin_complete;
+    logic [7:0]  peak_bin;
+    logic [4:0]  shift_left;
     logic [34:0] last_power;     // power of the bin before the one being judged
-    logic [7:0] edge_bin;
-    logic [2:0] quotient;
-    logic [1:0] divide_step;
+    logic [7:0]  edge_bin;
+    logic [2:0]  quotient;
+    logic [1:0]  divide_step;
 
-    assign bin_complete = tag[5].valid && tag[5].complete;
-    assign edge_found   = (state == EDGE || state == EDGE_DRAIN) && bin_complete && tag[5].window && !borrow;
+    assign bin_complete = tag_valid[5] && tag_complete[5];
+    assign edge_found   = (state == EDGE || state == EDGE_DRAIN) && bin_complete && tag_window[5] && !borrow;
 
     always_ff @(posedge gated_clk) begin
         if (bin_complete) begin
@@ -234,7 +258,7 @@ module delay_profile (
         if (edge_found) begin
             edge_power   <= bin_power;
             before_power <= last_power;
-            edge_bin     <= tag[5].bin;
+            edge_bin     <= tag_bin[5];
         end
 
         case (state)
@@ -246,7 +270,7 @@ module delay_profile (
             PEAK, PEAK_DRAIN: begin
                 if (bin_complete && !borrow && !equal) begin
                     reference <= bin_power;
-                    peak_bin  <= tag[5].bin;
+                    peak_bin  <= tag_bin[5];
                 end
                 shift_left <= edge_shift;
             end
@@ -340,7 +364,7 @@ module delay_profile (
                 end
 
                 PEAK_DRAIN: begin
-                    if (bin_complete && tag[5].last_bin) begin
+                    if (bin_complete && tag_last_bin[5]) begin
                         state <= THRESHOLD_CHECK;
                     end
                 end

@@ -41,6 +41,8 @@ module derotator (
     logic signed [12:0] factor_b;
     logic signed [29:0] product;
     logic signed [29:0] first_product;
+    logic signed [18:0] scaled;
+    logic signed [15:0] saturated;
     logic signed [15:0] rotated_re;
 
     // CLOCK GATE
@@ -148,7 +150,7 @@ module derotator (
         end else if (|write4) begin
             factor_a <= 17'(table_value) - 17'(sine);
             factor_b <= 13'(sample_re);
-        end else if (|write5) begin
+        end else begin
             factor_a <= 17'(table_value) + 17'(sine);
             factor_b <= 13'(sample_im);
         end
@@ -156,29 +158,29 @@ module derotator (
     end
 
     // ROUND AND SATURATE
-    always_ff @(posedge gclk) begin
-        if (|write5) begin
-            first_product <= product;
-        end
-        if (|write6) begin
-            rotated_re <= round_saturate(product + first_product);
-        end
-        if (|write7) begin
-            out_re <= rotated_re;
-            out_im <= round_saturate(product - first_product);
+    // One adder forms the real part with write6 and the imaginary part with write7.
+    // The first product is inverted in between, and the carry-in completes its negation.
+    assign scaled = 19'((product + first_product + {19'd0, 1'b1, 9'd0, |write7}) >>> 11);
+
+    always_comb begin
+        if (scaled > 19'sd32767) begin
+            saturated = 16'sd32767;
+        end else if (scaled < -19'sd32768) begin
+            saturated = -16'sd32768;
+        end else begin
+            saturated = scaled[15:0];
         end
     end
 
-    function automatic logic signed [15:0] round_saturate(input logic signed [29:0] value);
-        logic signed [18:0] scaled;
-        scaled = 19'((value + 30'sd1024) >>> 11);
-        if (scaled > 19'sd32767) begin
-            return 16'sd32767;
-        end else if (scaled < -19'sd32768) begin
-            return -16'sd32768;
-        end else begin
-            return scaled[15:0];
+    always_ff @(posedge gclk) begin
+        if (|write5) begin
+            first_product <= product;
+        end else if (|write6) begin
+            first_product <= ~first_product;
         end
-    endfunction
+        rotated_re <= saturated;
+        out_re     <= rotated_re;
+        out_im     <= saturated;
+    end
 
 endmodule

@@ -61,9 +61,9 @@ module reg_bridge (
     logic             waiting;        // a read command waits for its reply
 
     // HCLK SIDE RESET
-    // hresetn reaches the front end at once, but the FIFO pointers here clear two hclk edges later.
-    // By then the core side has stopped popping, so it never sees the write pointer jump to zero.
-    // Release follows hresetn at once, so a transfer in the first cycle after reset is served.
+    // hresetn stops the front end at once but clears these FIFO pointers two hclk edges later.
+    // The core side has stopped popping by then and cannot mistake the jump to zero for new entries.
+    // Release follows hresetn directly to serve a transfer in the first cycle after reset.
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_hclk_port_reset_sync (
@@ -82,8 +82,8 @@ module reg_bridge (
     assign port_ready        = hclk_port_rst_n & hresetn;
 
     // CORE SIDE RESET
-    // Pops and pushes stop at once, and the pointers clear four core cycles later.
-    // The hclk side is then already in reset, so it never sees the core pointers jump to zero.
+    // Pops and pushes stop at once and the pointers clear four core cycles later.
+    // The hclk side is in reset by then and cannot take the jump to zero for a response.
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_port_reset_sync (

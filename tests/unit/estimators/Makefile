@@ -1,4 +1,3 @@
-# Unit tests of comb_update, delay_profile, cordic_angle and freq_loop: make -C tests/unit/estimators
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/estimators
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -40,7 +39,7 @@ comb profile angle: %: $(BUILD)/%/obj/bench
 .PHONY: broken-forwarding
 broken-forwarding: $(RTL_comb) comb_update_tb.sv
 	mkdir -p $(BUILD)/broken
-	sed 's/previous_valid && previous_tone == tag\[7\].tone/1'"'"'b0/' $(ROOT)/rtl/comb_update.sv > $(BUILD)/broken/comb_update.sv
+	sed 's/previous_valid && previous_tone == tag_tone\[7\]/1'"'"'b0/' $(ROOT)/rtl/comb_update.sv > $(BUILD)/broken/comb_update.sv
 	! cmp -s $(ROOT)/rtl/comb_update.sv $(BUILD)/broken/comb_update.sv
 	$(VERILATOR) --top-module comb_update_tb -o bench -Mdir $(BUILD)/broken/obj $(MODELS) \
 	    $(BUILD)/broken/comb_update.sv $(filter-out $(ROOT)/rtl/comb_update.sv,$(RTL_comb)) comb_update_tb.sv \

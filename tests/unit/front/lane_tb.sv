@@ -238,6 +238,8 @@ module lane_tb;
     int      join_n [4];
     int      bad_joins [4];
     int      expected_index [4];
+    int      quiet_count [4];
+    int      quiet_at_loss [4];
     bit      present_before [4];
 
     function automatic int lane_offset_value(int lane);
@@ -251,6 +253,10 @@ module lane_tb;
             end
             if (present[lane] && !present_before[lane] && !(sample_valid[lane] && sample_strobe[lane])) begin
                 bad_joins[lane]++;
+            end
+            quiet_count[lane] = sample_valid[lane] ? 0 : quiet_count[lane] + 1;
+            if (!present[lane] && present_before[lane]) begin
+                quiet_at_loss[lane] = quiet_count[lane];
             end
             present_before[lane] = present[lane];
             if (core_reset_out_n && sample_valid[lane]) begin
@@ -392,7 +398,7 @@ module lane_tb;
         @(posedge core_clk);
         arm <= 1'b0;
         timeout = 0;
-        while (!done && timeout < 2000000) begin
+        while (!done && timeout < 100000) begin
             @(posedge core_clk);
             timeout++;
         end
@@ -585,6 +591,8 @@ module lane_tb;
         join
         check(result_left_out == 4'b0100, $sformatf("stopped lane 2 is left out (left out %b)", result_left_out));
         check(!present[2], "stopped lane 2 is absent");
+        check(quiet_at_loss[2] == 16, $sformatf("lane 2 turns absent 16 cycles after its last sample (%0d)",
+                                                quiet_at_loss[2]));
         check(hold_pulses[2] == 1 && hold_cycles[2] == 64,
               $sformatf("stopped lane 2 flushed once for 64 cycles (%0d pulses, %0d cycles)", hold_pulses[2],
                         hold_cycles[2]));
@@ -661,7 +669,7 @@ module lane_tb;
     end
 
     initial begin
-        #(400_000_000.0);
+        #(20_000_000.0);
         $display("FAIL watchdog");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;

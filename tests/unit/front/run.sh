@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs the front-end unit testbenches with Verilator.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
