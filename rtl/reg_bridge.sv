@@ -29,6 +29,7 @@ module reg_bridge (
     logic [1:0]       hresetn_delay;
     logic             hresetn_stretched;
     logic             hclk_port_rst_n;
+    logic             hresetn_registered;
 
     logic             core_port_rst_n;
     logic             core_running;
@@ -82,13 +83,23 @@ module reg_bridge (
     assign port_ready        = hclk_port_rst_n & hresetn;
 
     // CORE SIDE RESET
+    // hresetn is an hclk input with a 10 ns budget, so it crosses to the core from an hclk
+    // register rather than from the pin. The crossing bound then starts at a clock edge.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            hresetn_registered <= 1'b0;
+        end else begin
+            hresetn_registered <= 1'b1;
+        end
+    end
+
     // Pops and pushes stop at once and the pointers clear four core cycles later.
     // The hclk side is in reset by then and cannot take the jump to zero for a response.
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_port_reset_sync (
         .clk       (core_clk),
-        .rst_in_n  (hresetn & core_rst_n_pin),
+        .rst_in_n  (hresetn_registered & core_rst_n_pin),
         .test_mode (test_mode),
         .rst_out_n (core_port_rst_n)
     );
