@@ -75,7 +75,6 @@
   "bench": {
     "top": "grenadine_ftr_tb",
     "files": [
-      "tb/cells/sg13g2_slgcp_1.v",
       "tb/ahb_master.sv",
       "tb/lane_source.sv",
       "tb/grenadine_ftr_tb.sv"
@@ -86,7 +85,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=skew +seed=2",
+      "+test=reset_ahb +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=tones +seed=6",
+      "+test=tones156 +seed=7",
+      "+test=weakpath40 +seed=8",
+      "+test=lanestop +seed=9",
+      "+test=residual +seed=10",
+      "+test=ahb +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
