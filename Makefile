@@ -1,0 +1,4 @@
+.PHONY: all
+all: flow
+
+include flow/flow.mk

@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# DESIGN
+FLOW_TOP ?= grenadine_ftr
+DESIGN_JSON ?= design.json
+
+# The RTL list is design.json's "files", unless RTL_LIST names a file with one path a line.
+RTL_LIST ?=
+ifneq ($(RTL_LIST),)
+RTL_FILES := $(shell cat $(RTL_LIST))
+else
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+endif
+
+# PATHS
+# Paths stay relative to the checkout, so a copied checkout writes its own build.
+export FLOW_TOP
+export FLOW_BUILD := build/flow
+export FLOW_REPORTS := $(FLOW_BUILD)/reports
+export FLOW_LIB := flow/lib
+export FLOW_SETUP := flow/$(FLOW_TOP)/setup.tcl
+export FLOW_NETLIST := $(FLOW_BUILD)/synth.v
+export FLOW_ABC_SCRIPT := flow/lib/abc_area.abc
+export FLOW_SDC_func := constraints/func.sdc
+export FLOW_SDC_shift := constraints/shift.sdc
+export FLOW_RTL := $(RTL_FILES)
+FLOW_LOGS := $(FLOW_BUILD)/logs
+BLOCK := flow/$(FLOW_TOP)
+SDC := $(FLOW_SDC_func) $(FLOW_SDC_shift)
+
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys -q
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, never for a new date,
+# because a fresh checkout dates every file anew while build/ is kept.
+COMMON := $(FLOW_LIB)/flow.tcl $(FLOW_SETUP)
+INPUTS_synth := $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_ABC_SCRIPT) $(FLOW_SETUP)
+INPUTS_floorplan := $(COMMON) $(BLOCK)/floorplan.tcl
+INPUTS_scan := $(COMMON) $(FLOW_LIB)/scan.tcl
+INPUTS_pdn := $(COMMON) $(BLOCK)/pdn.tcl
+INPUTS_place := $(COMMON) $(FLOW_LIB)/place.tcl $(SDC)
+INPUTS_repair := $(COMMON) $(FLOW_LIB)/repair.tcl $(SDC)
+INPUTS_detail := $(COMMON) $(FLOW_LIB)/detail.tcl
+INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
+INPUTS_congestion := $(COMMON) $(FLOW_LIB)/congestion.tcl
+INPUTS_image := $(COMMON) $(FLOW_LIB)/write_def.tcl $(FLOW_LIB)/layout_image.py
+
+TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+.PHONY: FORCE
+$(FLOW_BUILD)/%.hash: FORCE
+	@mkdir -p $(@D) $(FLOW_LOGS) $(FLOW_REPORTS)
+	@{ echo "$(TOOLS) $(FLOW_TOP) $(RTL_FILES)"; sha256sum $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+# Runs one stage with its log and records its time in seconds.
+define run_stage
+	@rm -f $@
+	@echo "flow: $(1)"
+	@start=$$SECONDS; \
+	if ! { $(2); } > $(FLOW_LOGS)/$(1).log 2>&1; then \
+	    tail -20 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$((SECONDS - start))" >> $(FLOW_REPORTS)/stage_times.txt; \
+	grep -h '^FLOW' $(FLOW_LOGS)/$(1).log || true; \
+	echo "flow: $(1) took $$((SECONDS - start)) s"
+endef
+
+# STAGES
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL, write $(DESIGN_JSON) or give RTL_LIST"; exit 1; }
+	$(call run_stage,synth,$(YOSYS) -l $(FLOW_LOGS)/synth.yosys.log -c $(FLOW_LIB)/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v
+	$(call run_stage,floorplan,$(OPENROAD) $(BLOCK)/floorplan.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.hash $(FLOW_BUILD)/floorplan.odb
+	$(call run_stage,scan,$(OPENROAD) $(FLOW_LIB)/scan.tcl)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash $(FLOW_BUILD)/scan.odb
+	$(call run_stage,pdn,$(OPENROAD) $(BLOCK)/pdn.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash $(FLOW_BUILD)/pdn.odb
+	$(call run_stage,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
+
+$(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.hash $(FLOW_BUILD)/place.odb
+	$(call run_stage,repair,$(OPENROAD) $(FLOW_LIB)/repair.tcl)
+
+$(FLOW_BUILD)/detail.odb: $(FLOW_BUILD)/detail.hash $(FLOW_BUILD)/repair.odb
+	$(call run_stage,detail,$(OPENROAD) $(FLOW_LIB)/detail.tcl)
+
+# REPORTS
+# Timing of each mode at both corners, from the first placement on.
+define timing_report
+$(FLOW_REPORTS)/timing_$(1)_$(2).txt: $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/report.hash
+	$$(call run_stage,report_$(1)_$(2),FLOW_STAGE=$(1) FLOW_MODE=$(2) $(OPENROAD) $(FLOW_LIB)/report.tcl)
+endef
+$(foreach stage,place detail,$(foreach mode,func shift,$(eval $(call timing_report,$(stage),$(mode)))))
+
+$(FLOW_REPORTS)/congestion.txt: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/congestion.hash
+	$(call run_stage,congestion,$(OPENROAD) $(FLOW_LIB)/congestion.tcl)
+
+$(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/image.hash
+	$(call run_stage,image,$(OPENROAD) $(FLOW_LIB)/write_def.tcl && $(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
+
+# OPEN ITEMS
+# Scan chains are stitched in a later stage. Until then the reports and the
+# floorplan check print them as open, and fail if they are not named here.
+export FLOW_OPEN ?= chains
+
+# FLOORPLAN CHECK
+# The check reads a layout that exists, and never builds one.
+FLOORPLAN_INPUT ?= $(FLOW_BUILD)/detail.odb
+FLOORPLAN_STAGE ?= placed
+check_floorplan = FLOORPLAN_INPUT=$(1) FLOORPLAN_STAGE=$(2) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	| tee $(FLOW_REPORTS)/check_floorplan_$(2).txt
+
+.PHONY: check-floorplan
+check-floorplan:
+	@mkdir -p $(FLOW_REPORTS)
+	$(call check_floorplan,$(FLOORPLAN_INPUT),$(FLOORPLAN_STAGE))
+
+# TARGETS
+.PHONY: synth floorplan scan pdn place repair detail flow ci-flow clean-flow
+synth: $(FLOW_BUILD)/synth.v
+floorplan scan pdn place repair detail: %: $(FLOW_BUILD)/%.odb
+
+FLOW_REPORT_FILES := $(foreach stage,place detail,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))
+
+flow: $(FLOW_REPORT_FILES) $(FLOW_REPORTS)/congestion.txt $(FLOW_REPORTS)/layout.png
+	$(call check_floorplan,$(FLOW_BUILD)/detail.odb,placed)
+	@cat $(FLOW_REPORT_FILES) $(FLOW_REPORTS)/congestion.txt
+
+# CI runs to global placement and fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply.
+ci-flow: $(FLOW_REPORTS)/timing_place_func.txt $(FLOW_REPORTS)/timing_place_shift.txt
+	$(call check_floorplan,$(FLOW_BUILD)/place.odb,start)
+	@cat $^
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

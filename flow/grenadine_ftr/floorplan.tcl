@@ -1,0 +1,194 @@
+source $::env(FLOW_LIB)/flow.tcl
+
+flow::read_kit
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+flow::report_cells synthesis
+
+# TIE CELLS
+# Synthesis gives each constant one tie cell, and repair never buffers a
+# constant net, so every load gets a tie cell of its own before the buffers go.
+set tie_low_pin [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+repair_tie_fanout [lindex $tie_low_pin 0]
+repair_tie_fanout [lindex $tie_high_pin 0]
+
+# ABC BUFFERS
+# The area script leaves a buffer on most nets, which repair would size anyway.
+remove_buffers
+flow::report_cells "after buffer removal"
+
+# OUTLINE AND ROWS
+initialize_floorplan -die_area $die_box -core_area $die_box -site $site
+foreach layer $routing_layers {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# NOTCH
+# The search block owns the notch, so it gets no cells, wires or grid.
+lassign [flow::dbu_box $notch_box] x1 y1 x2 y2
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+foreach name $all_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2
+}
+
+# MACROS
+foreach inst [flow::insts_of_master $capture_master] {
+    if {![regexp -- $capture_pattern [flow::plain_name $inst] -> lane symbol]} {
+        error "capture memory [$inst getName] has no lane and symbol in its name"
+    }
+    lassign $capture_place($lane,$symbol) x y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    puts "FLOW macro lane $lane symbol $symbol: [$inst getName] at ($x, $y) $orientation"
+}
+foreach inst [flow::insts_of_master $comb_master] {
+    if {![regexp -- $comb_pattern [flow::plain_name $inst] -> index]} {
+        error "comb memory [$inst getName] has no index in its name"
+    }
+    lassign $comb_place($index) x y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    puts "FLOW macro comb $index: [$inst getName] at ($x, $y) $orientation"
+}
+foreach inst [flow::insts_of_master $macro_masters] {
+    $inst setPlacementStatus FIRM
+}
+
+# ROWS
+# Rows that reach into the notch are shortened to end at its west edge.
+lassign [flow::dbu_box $notch_box] notch_x1 notch_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $notch_y1 || [$box xMax] <= $notch_x1} {
+        continue
+    }
+    set name [$row getName]
+    set site_master [$row getSite]
+    lassign [$row getOrigin] origin_x origin_y
+    set orientation [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {($notch_x1 - $origin_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site_master $origin_x $origin_y $orientation HORIZONTAL $sites $spacing
+    }
+}
+
+# Rows also stop at each macro's halo.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "FLOW rows after cutting: [llength [$block getRows]]"
+
+# PINS
+proc place_group {name ports edge span} {
+    set layer $::pin_layer($edge)
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set width [flow::um [$tech_layer getWidth]]
+    set length 1.0
+    lassign $span first last
+    set count [llength $ports]
+    set step [expr {$count > 1 ? ($last - $first) / ($count - 1.0) : 0.0}]
+    lassign $::notch_box notch_x notch_y
+    set index 0
+    foreach port $ports {
+        set along [expr {$first + $index * $step}]
+        # Pins sit on the routing grid of their layer, 0.48 um across and 0.42 um up.
+        switch $edge {
+            south {
+                set location [list [expr {round($along / 0.48) * 0.48}] [expr {$length / 2}]]
+                set size [list $width $length]
+            }
+            notch_south {
+                set location [list [expr {round($along / 0.48) * 0.48}] [expr {$notch_y - $length / 2}]]
+                set size [list $width $length]
+            }
+            west {
+                set location [list [expr {$length / 2}] [expr {round($along / 0.42) * 0.42}]]
+                set size [list $length $width]
+            }
+            notch_west {
+                set location [list [expr {$notch_x - $length / 2}] [expr {round($along / 0.42) * 0.42}]]
+                set size [list $length $width]
+            }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
+        incr index
+    }
+    puts "FLOW pins $name: $count on the $edge edge, $layer, from $first to $last um"
+}
+
+set placed_ports {}
+foreach {name group} $pin_groups {
+    lassign $group patterns edge span
+    set ports [flow::ports_matching $name $patterns]
+    place_group $name $ports $edge $span
+    lappend placed_ports {*}$ports
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $placed_ports} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "ports in no pin group: $unplaced"
+}
+
+# LANE FENCES
+# Each lane receiver is fenced at its own pins so its tree stays short. A fence
+# is sized for its cells with their scan flops and may widen up to halfway to
+# the next pin group on the south edge, and grows upwards beyond that.
+set south_spans {}
+foreach {name group} $pin_groups {
+    if {[lindex $group 1] eq "south"} {
+        lappend south_spans [lindex $group 2]
+    }
+}
+set south_spans [lsort -real -index 0 $south_spans]
+lassign $die_box die_x1 - die_x2
+
+foreach lane {0 1 2 3} {
+    set insts [flow::insts_matching "lane $lane receiver" [format $lane_pattern $lane $lane]]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[dict exists $scan_twin $name]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
+        }
+        set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+    }
+
+    set span [lindex [dict get $pin_groups lane$lane] 2]
+    lassign $span first last
+    set index [lsearch -exact $south_spans $span]
+    set left $die_x1
+    set right $die_x2
+    if {$index > 0} {
+        set left [expr {([lindex $south_spans $index-1 1] + $first) / 2.0 + $fence_gap / 2.0}]
+    }
+    if {$index < [llength $south_spans] - 1} {
+        set right [expr {($last + [lindex $south_spans $index+1 0]) / 2.0 - $fence_gap / 2.0}]
+    }
+    set width [expr {max($last - $first + 40.0, $area / ($fence_density * $fence_height))}]
+    set centre [expr {($first + $last) / 2.0}]
+    set x1 [expr {ceil(max($left, $centre - $width / 2) / 0.48) * 0.48}]
+    set x2 [expr {floor(min($right, $centre + $width / 2) / 0.48) * 0.48}]
+    set height [expr {max($fence_height, $area / ($fence_density * ($x2 - $x1)))}]
+    set y2 [expr {ceil($height / 3.78) * 3.78}]
+
+    set region [odb::dbRegion_create $block lane${lane}_fence]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[flow::dbu_box [list $x1 0 $x2 $y2]]
+    set group [odb::dbGroup_create $region lane${lane}_receiver]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "FLOW fence lane %d: %d cells, %.0f um2 with scan, box (%.2f 0) (%.2f %.2f), %.0f%% full" \
+        $lane [llength $insts] $area $x1 $x2 $y2 [expr {100.0 * $area / (($x2 - $x1) * $y2)}]]
+}
+
+flow::report_cells floorplan
+flow::save floorplan

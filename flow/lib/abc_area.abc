@@ -1,0 +1,8 @@
+strash
+dch
+map -B 0.9
+topo
+stime -c
+buffer -c
+upsize -c
+dnsize -c

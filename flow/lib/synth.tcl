@@ -1,0 +1,56 @@
+yosys -import
+source $::env(FLOW_SETUP)
+
+set top $::env(FLOW_TOP)
+set reports $::env(FLOW_REPORTS)
+set slow_cells [lindex $corner_libs(slow) 0]
+
+# CELLS AND MACROS AS BLACK BOXES
+read_liberty -overwrite -setattr liberty_cell -lib {*}$corner_libs(slow)
+
+# ELABORATION
+# Assertions are for simulation and formal tools, not for gates.
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(FLOW_RTL)
+setattr -unset init
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+# Units are mapped one module at a time and flattened at the end, so every
+# cell keeps its instance path and the lane fences can find it by name.
+# Adders take a Kogge-Stone carry tree, because a ripple carry of 0.5 ns a bit
+# does not fit the core period.
+synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+
+# FLOPS AND LOGIC
+dfflibmap -liberty $slow_cells {*}[concat {*}[lmap cell $dont_use_cells {list -dont_use $cell}]]
+opt
+setundef -zero
+set constraints $reports/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $abc_driver"
+puts $file "set_load [expr {$abc_load_ff / 1000.0}]"
+close $file
+abc -script $::env(FLOW_ABC_SCRIPT) -liberty $slow_cells -constr $constraints \
+    {*}[concat {*}[lmap cell $dont_use_cells {list -dont_use $cell}]]
+
+# FLATTEN AND CLEAN
+# Mapped cells get public names first, so flatten gives them the instance path.
+yosys rename -enumerate -pattern _%_
+flatten
+opt_clean -purge
+splitnets -ports
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# REPORTS
+tee -o $reports/synth_check.txt check -mapped
+tee -o $reports/synth_stat.txt stat -liberty $slow_cells
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $::env(FLOW_NETLIST)
