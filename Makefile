@@ -2,3 +2,9 @@
 all: flow
 
 include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash .ci/checks.sh
+

@@ -2,9 +2,12 @@ include = "signoff/grenadine_ftr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -20,3 +23,49 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_align.rd_gray", "g_lane[*].u_lane_rx.overflow", "g_lane[*].u_lane_rx.wr_gray", "u_reg_bridge.request_rd_bin[2]", "u_reg_bridge.request_rd_gray", "u_reg_bridge.request_wr_bin[2]", "u_reg_bridge.request_wr_gray", "u_reg_bridge.response_rd_bin[2]", "u_reg_bridge.response_rd_gray", "u_reg_bridge.response_wr_bin[2]", "u_reg_bridge.response_wr_gray"]
+reason = "Gray pointers of the lane elastic buffers and the register-port FIFOs, and the sticky overflow bit; a pointer's top binary bit equals its top Gray bit and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_reg_bridge.u_core_port_reset_sync.stage1", "u_reg_bridge.u_hclk_port_reset_sync.stage1"]
+modes = ["func"]
+reason = "the board reset is asserted and released on the clock edges of the core and of each register-port side"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_lane[*].u_lane_reset_sync.stage1", "g_lane[*].u_lane_reset_sync.stage2"]
+modes = ["func"]
+reason = "a lane clock can stop, so the lane reset asserts at once and releases on the lane clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_lane_align.lane_hold", "u_reg_bridge.hresetn_registered"]
+modes = ["func"]
+reason = "the core holds an absent lane in reset through its lane synchroniser; the registered hresetn reaches the core side of the register port through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.request_entries"]
+reason = "request FIFO words, read by the core only below the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.response_entries"]
+reason = "response FIFO words, read by the hclk side only below the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.entries"]
+reason = "elastic buffer words, read by the core only below the synchronised Gray write pointer"

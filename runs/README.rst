@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is the slow corner in ``func``
+(setup and hold WNS and TNS in ns) unless noted, overflow is the global-route
+estimate in tracks, area is standard cells in mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - 4edb142
+     - synthesis (two recipes, BUTTERFLIES 1 and 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.89 to 1.06
+     - `r01_first_synthesis.rst`_
+   * - r02
+     - 3b648a8
+     - detailed placement, first outline
+     - -6.635
+     - -7.356
+     - -0.214
+     - not run
+     - not run
+     - 1.229
+     - `r02_first_placement.rst`_
+   * - r03
+     - 06e42de
+     - detailed placement, first outline
+     - -0.053
+     - -0.089
+     - -0.229
+     - 2,475
+     - not run
+     - 1.229
+     - `r02_first_placement.rst`_
+   * - r04
+     - ecdad99
+     - sign-off ``coverage`` and ``mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r04_first_mutants.rst`_
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_first_placement.rst: r02_first_placement.rst
+.. _r04_first_mutants.rst: r04_first_mutants.rst
