@@ -170,6 +170,18 @@ def case_rejoin():
     return Case("rejoin", (1, 2, 0, 4), occasions)
 
 
+def case_tonebase():
+    rng = np.random.default_rng(seed_of("tonebase", -1))
+    channel = two_path_channel(rng, frequency=-230.0, snr_db=18.0)
+    handoff = Handoff(cell_id=618, slot=6, slot_start=8, freq=0)
+    occasions = []
+    for n, base in enumerate((513, 2, 771)):
+        regs = registers(alpha=3, tone_base=base, lane_offset=pack_offsets((4, -1, 2, -7)))
+        occasions.append(Occasion(regs=regs, handoff=handoff, channel=replace(channel, noise_seed=seed_of("tonebase", n)),
+                                  clear=n > 0))
+    return Case("tonebase", (2, 0, 5, 1), occasions)
+
+
 def all_cases():
     return [
         case_workload(),
@@ -185,6 +197,7 @@ def all_cases():
         case_lanestop(),
         case_nostrobe(),
         case_rejoin(),
+        case_tonebase(),
     ]
 
 
