@@ -2,6 +2,7 @@
 all: flow
 
 include flow/flow.mk
+include mk/own.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

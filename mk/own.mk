@@ -1,0 +1,82 @@
+# PROJECT CHECKS
+SIGNOFF_CONFIG := signoff/grenadine_ftr.toml
+SIGNOFF_OUT := build/signoff/grenadine_ftr
+OWN_REPORTS := build/own
+OWN_CORES ?= 4
+OWN_LAYOUT ?= $(FLOW_BUILD)/final.odb
+OWN_NETLIST ?= $(FLOW_BUILD)/final.v
+OWN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+OWN_GDS ?= $(FLOW_BUILD)/final.gds
+
+# One openroad session for a script, a mode and a corner. A session that stops
+# without its verdict line counts as failed.
+define own_session
+	rm -f $(OWN_REPORTS)/$(1)_$(2)_$(3).txt; \
+	OWN_LAYOUT=$(OWN_LAYOUT) OWN_MODE=$(2) OWN_CORNER=$(3) OWN_REPORTS=$(OWN_REPORTS) OWN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    openroad -no_init -threads $(OWN_CORES) -exit scripts/$(1).tcl > $(OWN_REPORTS)/$(1)_$(2)_$(3).log 2>&1 || status=1; \
+	if [ -f $(OWN_REPORTS)/$(1)_$(2)_$(3).txt ]; then \
+	    cat $(OWN_REPORTS)/$(1)_$(2)_$(3).txt; \
+	else \
+	    tail -5 $(OWN_REPORTS)/$(1)_$(2)_$(3).log; echo "$(1) $(2) $(3) stopped without a verdict"; status=1; \
+	fi;
+endef
+
+# MODEL
+.PHONY: model
+model:
+	python3 model/self_check.py
+	python3 model/check_iir.py
+	python3 model/check_phase.py
+	python3 model/gen_cases.py --check
+
+# BENCH
+.PHONY: bench xcheck bench-figures
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(OWN_CORES) --out build/signoff/bench
+	python3 scripts/bench_figures.py build/signoff/bench --report $(OWN_REPORTS)/bench_figures_bench.txt
+
+xcheck:
+	bash tb/x_check/run.sh
+
+bench-figures:
+	python3 scripts/bench_figures.py $(SIGNOFF_OUT) --report $(OWN_REPORTS)/bench_figures.txt
+
+# LAYOUT
+# These read the final files that the flow and sign-off left in build/, and never build them.
+.PHONY: scan-sim clock-tree gray-bus check-gds own-checks
+scan-sim:
+	python3 scripts/scan_sim.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --out $(OWN_REPORTS)/scan --report $(OWN_REPORTS)/scan_sim.txt
+
+# Limits are judged at the slow corner in func. Clock slew is judged in every
+# mode and corner whenever the constraints limit it.
+clock-tree:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call own_session,clock_tree,func,slow) \
+	$(call own_session,clock_tree,func,fast) \
+	$(call own_session,clock_tree,shift,slow) \
+	$(call own_session,clock_tree,shift,fast) \
+	exit $$status
+
+gray-bus:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call own_session,gray_bus,func,slow) \
+	exit $$status
+
+check-gds:
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(OWN_GDS) --report $(OWN_REPORTS)/check_gds.txt
+
+own-checks:
+	$(MAKE) -k scan-sim clock-tree gray-bus check-gds bench-figures
+
+# SIGN-OFF
+# The layout is rebuilt to GDS, then sign-off and the project's checks all run,
+# and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(OWN_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
