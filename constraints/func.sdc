@@ -65,6 +65,10 @@ set_input_delay {*}$outside -max 4.255 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.255 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
+# With scan_en at 0 a scan input reaches only the deselected scan pin of its
+# first flop, and the tester reads scan_out only in shift, where both are timed.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # CORE RESET
 # core_rst_n is asynchronous and reaches only reset synchronisers. Its delay

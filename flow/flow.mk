@@ -43,6 +43,11 @@ INPUTS_pdn := $(COMMON) $(BLOCK)/pdn.tcl
 INPUTS_place := $(COMMON) $(FLOW_LIB)/place.tcl $(SDC)
 INPUTS_repair := $(COMMON) $(FLOW_LIB)/repair.tcl $(SDC)
 INPUTS_detail := $(COMMON) $(FLOW_LIB)/detail.tcl
+INPUTS_chains := $(COMMON) $(FLOW_LIB)/chains.tcl
+INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(SDC)
+INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(SDC)
+INPUTS_final := $(COMMON) $(FLOW_LIB)/final.tcl
+INPUTS_gds := $(FLOW_LIB)/stream_gds.py
 INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
 INPUTS_congestion := $(COMMON) $(FLOW_LIB)/congestion.tcl
 INPUTS_image := $(COMMON) $(FLOW_LIB)/write_def.tcl $(FLOW_LIB)/layout_image.py
@@ -91,13 +96,28 @@ $(FLOW_BUILD)/repair.odb: $(FLOW_BUILD)/repair.hash $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/detail.odb: $(FLOW_BUILD)/detail.hash $(FLOW_BUILD)/repair.odb
 	$(call run_stage,detail,$(OPENROAD) $(FLOW_LIB)/detail.tcl)
 
+$(FLOW_BUILD)/chains.odb: $(FLOW_BUILD)/chains.hash $(FLOW_BUILD)/detail.odb
+	$(call run_stage,chains,$(OPENROAD) $(FLOW_LIB)/chains.tcl)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/chains.odb
+	$(call run_stage,cts,$(OPENROAD) $(BLOCK)/clock.tcl)
+
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/cts.odb
+	$(call run_stage,groute,$(OPENROAD) $(FLOW_LIB)/global_route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/groute.odb
+	$(call run_stage,final,$(OPENROAD) $(FLOW_LIB)/final.tcl)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash $(FLOW_BUILD)/final.odb
+	$(call run_stage,gds,$(PYTHON_EXE) $(FLOW_LIB)/stream_gds.py)
+
 # REPORTS
 # Timing of each mode at both corners, from the first placement on.
 define timing_report
 $(FLOW_REPORTS)/timing_$(1)_$(2).txt: $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/report.hash
 	$$(call run_stage,report_$(1)_$(2),FLOW_STAGE=$(1) FLOW_MODE=$(2) $(OPENROAD) $(FLOW_LIB)/report.tcl)
 endef
-$(foreach stage,place detail,$(foreach mode,func shift,$(eval $(call timing_report,$(stage),$(mode)))))
+$(foreach stage,place detail cts final,$(foreach mode,func shift,$(eval $(call timing_report,$(stage),$(mode)))))
 
 $(FLOW_REPORTS)/congestion.txt: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/congestion.hash
 	$(call run_stage,congestion,$(OPENROAD) $(FLOW_LIB)/congestion.tcl)
@@ -105,15 +125,11 @@ $(FLOW_REPORTS)/congestion.txt: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/congestio
 $(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/image.hash
 	$(call run_stage,image,$(OPENROAD) $(FLOW_LIB)/write_def.tcl && $(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
 
-# OPEN ITEMS
-# Scan chains are stitched in a later stage. Until then the reports and the
-# floorplan check print them as open, and fail if they are not named here.
-export FLOW_OPEN ?= chains
-
 # FLOORPLAN CHECK
-# The check reads a layout that exists, and never builds one.
-FLOORPLAN_INPUT ?= $(FLOW_BUILD)/detail.odb
-FLOORPLAN_STAGE ?= placed
+# The check reads a layout that exists, and never builds one. The start stage
+# is global placement, before the chains are stitched.
+FLOORPLAN_INPUT ?= $(FLOW_BUILD)/final.odb
+FLOORPLAN_STAGE ?= final
 check_floorplan = FLOORPLAN_INPUT=$(1) FLOORPLAN_STAGE=$(2) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	| tee $(FLOW_REPORTS)/check_floorplan_$(2).txt
 
@@ -123,14 +139,15 @@ check-floorplan:
 	$(call check_floorplan,$(FLOORPLAN_INPUT),$(FLOORPLAN_STAGE))
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place repair detail flow ci-flow clean-flow
+.PHONY: synth floorplan scan pdn place repair detail chains cts groute final gds flow ci-flow clean-flow
 synth: $(FLOW_BUILD)/synth.v
-floorplan scan pdn place repair detail: %: $(FLOW_BUILD)/%.odb
+floorplan scan pdn place repair detail chains cts groute final: %: $(FLOW_BUILD)/%.odb
+gds: $(FLOW_BUILD)/final.gds
 
-FLOW_REPORT_FILES := $(foreach stage,place detail,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))
+FLOW_REPORT_FILES := $(foreach stage,place detail cts final,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))
 
-flow: $(FLOW_REPORT_FILES) $(FLOW_REPORTS)/congestion.txt $(FLOW_REPORTS)/layout.png
-	$(call check_floorplan,$(FLOW_BUILD)/detail.odb,placed)
+flow: $(FLOW_BUILD)/final.gds $(FLOW_REPORT_FILES) $(FLOW_REPORTS)/congestion.txt $(FLOW_REPORTS)/layout.png
+	$(call check_floorplan,$(FLOW_BUILD)/final.odb,final)
 	@cat $(FLOW_REPORT_FILES) $(FLOW_REPORTS)/congestion.txt
 
 # CI runs to global placement and fails on an unconstrained endpoint, a

@@ -7,14 +7,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 flow::report_cells synthesis
 
-# TIE CELLS
-# Synthesis gives each constant one tie cell, and repair never buffers a
-# constant net, so every load gets a tie cell of its own before the buffers go.
-set tie_low_pin [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
-set tie_high_pin [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
-repair_tie_fanout [lindex $tie_low_pin 0]
-repair_tie_fanout [lindex $tie_high_pin 0]
-
 # ABC BUFFERS
 # The area script leaves a buffer on most nets, which repair would size anyway.
 remove_buffers

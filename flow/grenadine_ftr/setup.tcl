@@ -30,11 +30,12 @@ set abc_load_ff 20
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfbbp_1}
 set scan_chains 8
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+set scan_band_height 50
 
 # OUTLINE
 # The die is the bounding box of the L, and the notch is the search block's.
-set die_box {0 0 2250 2050}
-set notch_box {1450 1350 2250 2050}
+set die_box {0 0 2550 2140}
+set notch_box {1750 1440 2550 2140}
 set site CoreSite
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set all_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -46,25 +47,25 @@ set comb_pattern {g_comb\[([01])\]}
 set macro_halo 10
 
 # MX puts the pin edge on top, so each lane's two memories face across its channel.
-set capture_place(0,0) {30 290 MX}
-set capture_place(0,1) {30 581.34 R0}
-set capture_place(1,0) {30 792.68 MX}
-set capture_place(1,1) {30 1084.02 R0}
-set capture_place(3,0) {1435.52 290 MX}
-set capture_place(3,1) {1435.52 581.34 R0}
-set capture_place(2,0) {1435.52 792.68 MX}
-set capture_place(2,1) {1435.52 1084.02 R0}
-set comb_place(1) {470 1400 MX}
-set comb_place(0) {470 1809.77 R0}
+set capture_place(0,0) {30 380 MX}
+set capture_place(0,1) {30 671.34 R0}
+set capture_place(1,0) {30 882.68 MX}
+set capture_place(1,1) {30 1174.02 R0}
+set capture_place(3,0) {1735.52 380 MX}
+set capture_place(3,1) {1735.52 671.34 R0}
+set capture_place(2,0) {1735.52 882.68 MX}
+set capture_place(2,1) {1735.52 1174.02 R0}
+set comb_place(1) {470 1490 MX}
+set comb_place(0) {470 1899.77 R0}
 
 # REGIONS
 # Each macro box plus its halo must lie inside one of these. The columns end at
-# 1,285.36 um, where the halo of the upper capture memories ends, so the
+# 1,375.36 um, where the halo of the upper capture memories ends, so the
 # register and estimator blocks start there.
 set macro_regions {
-    west_column {20 280 824.5 1285.36}
-    east_column {1425.5 280 2230 1285.36}
-    comb_column {460 1390 1165.5 2050}
+    west_column {20 370 824.5 1375.36}
+    east_column {1725.5 370 2530 1375.36}
+    comb_column {460 1480 1165.5 2140}
 }
 
 # A lane's domain is its receiver and its reset synchroniser, found by instance
@@ -83,12 +84,12 @@ set fence_gap 10
 set pin_groups {
     lane0 {{rx_clk0 lane0_*} south {120 400}}
     lane1 {{rx_clk1 lane1_*} south {450 730}}
-    lane2 {{rx_clk2 lane2_*} south {1520 1800}}
-    lane3 {{rx_clk3 lane3_*} south {1860 2140}}
-    spine {{scan_in* test_mode core_clk core_rst_n scan_en scan_out*} south {1000 1250}}
-    ahb {{hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp} west {1300 2040}}
-    handoff {{ssb_*} notch_south {1460 1750}}
-    report {{rpt_*} notch_west {1360 1650}}
+    lane2 {{rx_clk2 lane2_*} south {1820 2100}}
+    lane3 {{rx_clk3 lane3_*} south {2160 2440}}
+    spine {{scan_in* test_mode core_clk core_rst_n scan_en scan_out*} south {1150 1400}}
+    ahb {{hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp} west {1390 2130}}
+    handoff {{ssb_*} notch_south {1760 2050}}
+    report {{rpt_*} notch_west {1450 1740}}
 }
 set pin_layer(south) Metal2
 set pin_layer(notch_south) Metal2
@@ -106,6 +107,8 @@ set pdn_macro_m5_offset 5.0
 
 # PLACEMENT
 set place_density 0.62
+set tie_group 8
+set tie_square 40
 set setup_margin 0.05
 set utilization_target 53
 set utilization_tolerance 2

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-set_thread_count 4
+set_thread_count 8
 
 namespace eval flow {}
 

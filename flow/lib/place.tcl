@@ -49,6 +49,53 @@ foreach box $notch {
     odb::dbBlockage_create $block {*}$box
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and repair never buffers a
+# constant net. Its loads are split here by place, in squares of tie_square um
+# and groups of at most tie_group loads, and each group gets its own tie.
+set tie_pins [dict create {*}$tie_high {*}$tie_low]
+set tie_count 0
+foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
+    set master [$tie getMaster]
+    set pin [dict get $tie_pins [$master getName]]
+    set net [[$tie findITerm $pin] getNet]
+    set squares {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $tie} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict lappend squares "[expr {$x / [flow::dbu $tie_square]}] [expr {$y / [flow::dbu $tie_square]}]" [list $x $y $iterm]
+    }
+    dict for {square loads} $squares {
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $tie_group} {
+            set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
+            set name "tie_[incr tie_count]"
+            set new_tie [odb::dbInst_create $block $master $name]
+            set new_net [odb::dbNet_create $block $name]
+            [$new_tie findITerm $pin] connect $new_net
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load x y iterm
+                $iterm disconnect
+                $iterm connect $new_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $new_tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $new_tie setPlacementStatus PLACED
+        }
+    }
+    if {![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "FLOW tie cells after splitting: $tie_count"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

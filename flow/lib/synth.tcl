@@ -27,6 +27,9 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # FLOPS AND LOGIC
+# ABC's own script with a delay target (abc -D 8000) maps to 0.84 mm2 against
+# 1.06 mm2, but leaves the 17-bit multipliers 3.1 ns short after placement
+# repair, so the area script with upsizing stays.
 dfflibmap -liberty $slow_cells {*}[concat {*}[lmap cell $dont_use_cells {list -dont_use $cell}]]
 opt
 setundef -zero
