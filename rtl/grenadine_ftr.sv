@@ -112,7 +112,8 @@ module grenadine_ftr #(
         logic             rx_overflow;
 
         // The core holds a stalled lane in reset while it flushes it.
-        assign lane_reset_in_n = core_rst_n & ~lane_hold[l];
+        // lane_hold is a scan flop, so test mode keeps it off the reset to avoid clearing the lane while shifting.
+        assign lane_reset_in_n = core_rst_n & (test_mode | ~lane_hold[l]);
 
         reset_sync #(
             .ASYNC_ASSERT (1'b1)

@@ -85,6 +85,7 @@ module reg_bridge (
     // CORE SIDE RESET
     // hresetn is an hclk input with a 10 ns budget, so it crosses to the core from an hclk
     // register rather than from the pin. The crossing bound then starts at a clock edge.
+    // That register is a scan flop, so test mode keeps it off the reset while shifting.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             hresetn_registered <= 1'b0;
@@ -99,7 +100,7 @@ module reg_bridge (
         .ASYNC_ASSERT (1'b0)
     ) u_core_port_reset_sync (
         .clk       (core_clk),
-        .rst_in_n  (hresetn_registered & core_rst_n_pin),
+        .rst_in_n  ((test_mode | hresetn_registered) & core_rst_n_pin),
         .test_mode (test_mode),
         .rst_out_n (core_port_rst_n)
     );
