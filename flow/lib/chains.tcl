@@ -120,7 +120,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # STITCHING
 # A lockup latch follows the last flop of a domain. It is open while the next
 # flop's clock is low and closes at that flop's edge, which suits both a change
-# of clock and a change of edge. A latch open on the low phase of the source
+# of clock and a change of edge. It is placed at that flop, inside the tree it
+# hangs from, so that a lane tree need not reach out of its fence. A latch open on the low phase of the source
 # clock instead would open at the very edge where a flop of the other edge
 # takes the bit, and the chain would lose a cycle there.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
@@ -149,7 +150,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $flops {
         lassign $flop inst domain
         if {$previous ne "" && $domain ne [lindex $previous 1]} {
-            set source [lindex $previous 0]
             set name "scan_lockup_${chain}_[incr lockup_count]"
             set latch [odb::dbInst_create $block $latch_master $name]
             set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -160,7 +160,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
             set net [odb::dbNet_create $block $name]
             [$latch findITerm Q] connect $net
-            lassign [$source getLocation] x y
+            lassign [$inst getLocation] x y
             foreach cell [list $latch $tie] {
                 $cell setLocation $x $y
                 $cell setPlacementStatus PLACED
