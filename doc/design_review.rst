@@ -194,3 +194,19 @@ in ``tests/cases/``.
      - None. The reset values are placeholders, and software programs the windows for the cell
        before it sets ``CTRL.enable`` (software note in ``doc/interface.rst``).
      - Each bench case programs ``WIN0`` and ``WIN1``.
+   * - R21
+     - The core side of the register port took ``hresetn`` from its pin. The pin carries the
+       10 ns AHB input budget, and the 4.0 ns crossing bound to the core synchroniser counted it,
+       so placed timing read -6.64 ns on that path.
+     - medium
+     - ``hresetn`` crosses from an ``hclk`` register that it clears at once and that releases on
+       the next ``hclk`` edge.
+     - Placed timing (``runs/r02_first_placement.rst``); ``test=reset_ahb`` for R3 and R5.
+   * - R22
+     - In test mode the reset synchronisers pass their inputs through. ``lane_hold`` and the
+       registered ``hresetn`` are scan flops on those inputs, so shifting a 1 through
+       ``lane_hold`` (or a 0 through the other) cleared a lane or the register port mid-shift.
+       A shift simulation lost 455 to 457 bits in three chains.
+     - medium
+     - Test mode masks both flops off the reset inputs. Functional mode is unchanged.
+     - Scan shift simulation (``make scan-sim``), not yet run on the flow's stitched netlist.

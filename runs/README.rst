@@ -58,7 +58,40 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - n/a
      - `r04_first_mutants.rst`_
+   * - r05
+     - def3a3b
+     - sign-off ``mutants`` after the new tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r05_mutants_pass.rst`_
+   * - r06
+     - 4e7489a
+     - global placement, outline set from synthesis (CI flow)
+     - -0.262
+     - -2.273
+     - -0.399
+     - not run
+     - not run
+     - 1.093 after scan swap
+     - `r06_outline.rst`_
+   * - r07
+     - 4e7489a
+     - clock trees, global route stopped on overflow
+     - 0.00
+     - 0.00
+     - +0.03
+     - 1,147
+     - not run
+     - n/a
+     - `r07_clock_trees.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
 .. _r04_first_mutants.rst: r04_first_mutants.rst
+.. _r05_mutants_pass.rst: r05_mutants_pass.rst
+.. _r06_outline.rst: r06_outline.rst
+.. _r07_clock_trees.rst: r07_clock_trees.rst
