@@ -65,9 +65,8 @@ set_input_delay {*}$outside -max 4.255 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.255 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
-# With scan_en at 0 a scan input reaches only the deselected scan pin of its
-# first flop, and the tester reads scan_out only in shift, where both are timed.
-set_false_path -from [get_ports scan_in*]
+# The tester reads scan_out only in shift, where it is timed. A chain can end on
+# a lane or hclk flop, whose path to the pin has no phase to core_clk.
 set_false_path -to [get_ports scan_out*]
 
 # CORE RESET

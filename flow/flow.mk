@@ -40,12 +40,13 @@ INPUTS_synth := $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_ABC_SCRIPT) $(FLOW_SET
 INPUTS_floorplan := $(COMMON) $(BLOCK)/floorplan.tcl
 INPUTS_scan := $(COMMON) $(FLOW_LIB)/scan.tcl
 INPUTS_pdn := $(COMMON) $(BLOCK)/pdn.tcl
-INPUTS_place := $(COMMON) $(FLOW_LIB)/place.tcl $(SDC)
-INPUTS_repair := $(COMMON) $(FLOW_LIB)/repair.tcl $(SDC)
+INPUTS_place := $(COMMON) $(FLOW_LIB)/place.tcl $(FLOW_SDC_func)
+INPUTS_repair := $(COMMON) $(FLOW_LIB)/repair.tcl $(FLOW_SDC_func)
 INPUTS_detail := $(COMMON) $(FLOW_LIB)/detail.tcl
 INPUTS_chains := $(COMMON) $(FLOW_LIB)/chains.tcl
-INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(SDC)
-INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(SDC)
+INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(FLOW_SDC_func)
+INPUTS_hold := $(COMMON) $(FLOW_LIB)/hold.tcl $(FLOW_SDC_shift)
+INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(FLOW_SDC_func)
 INPUTS_final := $(COMMON) $(FLOW_LIB)/final.tcl
 INPUTS_gds := $(FLOW_LIB)/stream_gds.py
 INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
@@ -102,7 +103,10 @@ $(FLOW_BUILD)/chains.odb: $(FLOW_BUILD)/chains.hash $(FLOW_BUILD)/detail.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/chains.odb
 	$(call run_stage,cts,$(OPENROAD) $(BLOCK)/clock.tcl)
 
-$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/hold.hash $(FLOW_BUILD)/cts.odb
+	$(call run_stage,hold,$(OPENROAD) $(FLOW_LIB)/hold.tcl)
+
+$(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
 	$(call run_stage,groute,$(OPENROAD) $(FLOW_LIB)/global_route.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/groute.odb
@@ -139,9 +143,9 @@ check-floorplan:
 	$(call check_floorplan,$(FLOORPLAN_INPUT),$(FLOORPLAN_STAGE))
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place repair detail chains cts groute final gds flow ci-flow clean-flow
+.PHONY: synth floorplan scan pdn place repair detail chains cts hold groute final gds flow ci-flow clean-flow
 synth: $(FLOW_BUILD)/synth.v
-floorplan scan pdn place repair detail chains cts groute final: %: $(FLOW_BUILD)/%.odb
+floorplan scan pdn place repair detail chains cts hold groute final: %: $(FLOW_BUILD)/%.odb
 gds: $(FLOW_BUILD)/final.gds
 
 FLOW_REPORT_FILES := $(foreach stage,place detail cts final,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))

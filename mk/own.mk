@@ -68,7 +68,7 @@ check-gds:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(OWN_GDS) --report $(OWN_REPORTS)/check_gds.txt
 
 own-checks:
-	$(MAKE) -k scan-sim clock-tree gray-bus check-gds bench-figures
+	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
 
 # SIGN-OFF
 # The layout is rebuilt to GDS, then sign-off and the project's checks all run,

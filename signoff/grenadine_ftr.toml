@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports and ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each change of clock or clock edge, transparent while the next flop's clock is low"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_align.rd_gray", "g_lane[*].u_lane_rx.overflow", "g_lane[*].u_lane_rx.wr_gray", "u_reg_bridge.request_rd_bin[2]", "u_reg_bridge.request_rd_gray", "u_reg_bridge.request_wr_bin[2]", "u_reg_bridge.request_wr_gray", "u_reg_bridge.response_rd_bin[2]", "u_reg_bridge.response_rd_gray", "u_reg_bridge.response_wr_bin[2]", "u_reg_bridge.response_wr_gray"]

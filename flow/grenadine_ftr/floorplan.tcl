@@ -73,6 +73,19 @@ foreach row [$block getRows] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 puts "FLOW rows after cutting: [llength [$block getRows]]"
 
+# The strips between the columns and the die edge get no rows. Cells there can
+# only be reached through the lane channels, and the strips are left as
+# upright routing beside the columns, which block Metal2 to Metal4.
+set strip_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[flow::um [expr {[$box xMax] - [$box xMin]}]] < $strip_width} {
+        odb::dbRow_destroy $row
+        incr strip_rows
+    }
+}
+puts "FLOW rows removed beside the columns: $strip_rows"
+
 # PINS
 proc place_group {name ports edge span} {
     set layer $::pin_layer($edge)

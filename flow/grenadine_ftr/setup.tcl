@@ -45,6 +45,7 @@ set all_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set capture_pattern {g_cap\[([0-3])\]\.g_sym\[([01])\]}
 set comb_pattern {g_comb\[([01])\]}
 set macro_halo 10
+set strip_width 30
 
 # MX puts the pin edge on top, so each lane's two memories face across its channel.
 set capture_place(0,0) {30 380 MX}

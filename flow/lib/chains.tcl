@@ -65,42 +65,81 @@ foreach inst [$block getInsts] {
 puts "FLOW scan flops: $flop_count in [dict size $domains] clock domains"
 
 # ORDER BY PLACE
-# Each domain is walked in bands of band_height um, west to east and back, and
-# the domains follow each other, so a chain changes clock only at a domain's end.
-# hclk comes first and core_clk next, so every change of clock is a crossing
-# that the functional constraints bound. From hclk straight into a lane clock
-# the latch's input would be timed between two unrelated periods.
+# Each domain is walked in bands of band_height um, west to east and back.
 set band [flow::dbu $scan_band_height]
-set leading {{hclk rise} {core_clk rise}}
-set order {}
-foreach domain [concat $leading [lsort [lmap key [dict keys $domains] {expr {$key in $leading ? [continue] : $key}}]]] {
+proc walk {flops band} {
     set bands {}
-    foreach flop [dict get $domains $domain] {
+    foreach flop $flops {
         dict lappend bands [expr {[lindex $flop 1] / $band}] $flop
     }
+    set order {}
     foreach row [lsort -integer [dict keys $bands]] {
         set walk [lsort -integer -index 0 [dict get $bands $row]]
         if {$row % 2} {
             set walk [lreverse $walk]
         }
-        foreach flop $walk {
-            lappend order [list [lindex $flop 2] $domain]
-        }
+        lappend order {*}$walk
     }
+    return $order
 }
 
 # CHAINS
-# Lengths differ by one flop at most. A chain must not end on the first stage
-# of a synchroniser, whose output would then also reach a port, so such a flop
-# changes places with the last other flop of its domain in the chain.
-set first_stage {(^|\.)stage1\$}
-set chains {}
+# Every chain starts on core_clk flops, so each scan input is timed against the
+# core clock in both modes. The other domains follow the core part of one chain
+# each, hclk first and then one lane a chain with its falling-edge flops ahead
+# of its rising-edge ones. Every change of clock is then a crossing from the
+# core that the functional constraints bound. Lengths differ by one flop at
+# most.
+set core_domain {core_clk rise}
+set tails [list [list {hclk rise}]]
+foreach lane {0 1 2 3} {
+    lappend tails [list [list rx_clk$lane fall] [list rx_clk$lane rise]]
+}
+foreach domain [dict keys $domains] {
+    if {$domain ne $core_domain && $domain ni [concat {*}$tails]} {
+        error "scan flops of $domain have no chain"
+    }
+}
+if {[llength $tails] > $scan_chains} {
+    error "[llength $tails] other domains for $scan_chains chains"
+}
+
+set core_flops [walk [dict get $domains $core_domain] $band]
 set start 0
+set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains)}]
-    set flops [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
-    set last [expr {$length - 1}]
+    set tail {}
+    foreach domain [lindex $tails $chain] {
+        if {[dict exists $domains $domain]} {
+            foreach flop [walk [dict get $domains $domain] $band] {
+                lappend tail [list [lindex $flop 2] $domain]
+            }
+        }
+    }
+    set core_length [expr {$length - [llength $tail]}]
+    if {$core_length < 1} {
+        error "chain $chain has no room for core flops"
+    }
+    set flops {}
+    foreach flop [lrange $core_flops $start [expr {$start + $core_length - 1}]] {
+        lappend flops [list [lindex $flop 2] $core_domain]
+    }
+    incr start $core_length
+    lappend flops {*}$tail
+    lappend chains $flops
+}
+if {$start != [llength $core_flops]} {
+    error "[expr {[llength $core_flops] - $start}] core flops are left out of the chains"
+}
+
+# A chain must not end on the first stage of a synchroniser, whose output would
+# then also reach a port, so such a flop changes places with the last other
+# flop of its domain in the chain.
+set first_stage {(^|\.)stage1\$}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops [lindex $chains $chain]
+    set last [expr {[llength $flops] - 1}]
     if {[regexp -- $first_stage [flow::plain_name [lindex $flops $last 0]]]} {
         for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
             set flop [lindex $flops $index]
@@ -113,8 +152,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$index < 0} {
             error "chain $chain can only end on a synchroniser's first stage"
         }
+        lset chains $chain $flops
     }
-    lappend chains $flops
 }
 
 # STITCHING
@@ -153,12 +192,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set name "scan_lockup_${chain}_[incr lockup_count]"
             set latch [odb::dbInst_create $block $latch_master $name]
             set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-            set tie_net [odb::dbNet_create $block "${name}_tie"]
+            set tie_net [odb::dbNet_create $block "${name}_tie_net"]
             [$tie findITerm [lindex $tie_high 1]] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_q"]
             [$latch findITerm Q] connect $net
             lassign [$inst getLocation] x y
             foreach cell [list $latch $tie] {

@@ -1,6 +1,6 @@
 source $::env(FLOW_LIB)/flow.tcl
 
-flow::load cts
+flow::load hold
 
 # LAYERS
 # Metal2 and Metal3 carry the pin access, so they keep the most headroom.

@@ -72,9 +72,9 @@ foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
         set loads [lsort -integer -index 0 $loads]
         for {set first 0} {$first < [llength $loads]} {incr first $tie_group} {
             set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
-            set name "tie_[incr tie_count]"
-            set new_tie [odb::dbInst_create $block $master $name]
-            set new_net [odb::dbNet_create $block $name]
+            incr tie_count
+            set new_tie [odb::dbInst_create $block $master "tie_$tie_count"]
+            set new_net [odb::dbNet_create $block "tie_net_$tie_count"]
             [$new_tie findITerm $pin] connect $new_net
             set sum_x 0
             set sum_y 0
