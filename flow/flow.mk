@@ -44,11 +44,13 @@ INPUTS_place := $(COMMON) $(FLOW_LIB)/place.tcl $(FLOW_SDC_func)
 INPUTS_repair := $(COMMON) $(FLOW_LIB)/repair.tcl $(FLOW_SDC_func)
 INPUTS_detail := $(COMMON) $(FLOW_LIB)/detail.tcl
 INPUTS_chains := $(COMMON) $(FLOW_LIB)/chains.tcl
-INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(FLOW_SDC_func)
-INPUTS_hold := $(COMMON) $(FLOW_LIB)/hold.tcl $(FLOW_SDC_shift)
-INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(FLOW_SDC_func)
+INPUTS_cts := $(COMMON) $(FLOW_LIB)/channels.tcl $(BLOCK)/clock.tcl $(FLOW_SDC_func)
+INPUTS_hold := $(COMMON) $(FLOW_LIB)/channels.tcl $(FLOW_LIB)/hold.tcl $(FLOW_SDC_shift)
+INPUTS_groute := $(COMMON) $(FLOW_LIB)/channels.tcl $(FLOW_LIB)/global_route.tcl $(FLOW_SDC_func)
 INPUTS_final := $(COMMON) $(FLOW_LIB)/final.tcl
 INPUTS_gds := $(FLOW_LIB)/stream_gds.py
+INPUTS_abstract := $(COMMON) $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/overlap_lef.py
+INPUTS_views := $(COMMON) $(FLOW_LIB)/views.tcl $(FLOW_SDC_func)
 INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
 INPUTS_congestion := $(COMMON) $(FLOW_LIB)/congestion.tcl
 INPUTS_image := $(COMMON) $(FLOW_LIB)/write_def.tcl $(FLOW_LIB)/layout_image.py
@@ -128,6 +130,24 @@ $(FLOW_REPORTS)/congestion.txt: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/congestio
 
 $(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/image.hash
 	$(call run_stage,image,$(OPENROAD) $(FLOW_LIB)/write_def.tcl && $(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
+
+# HAND-OFF VIEWS
+# The abstract carries the L on the overlap layer. Each corner's timing model
+# and parasitics come from a session of their own.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/abstract.hash
+	$(call run_stage,abstract,$(OPENROAD) $(FLOW_LIB)/abstract.tcl && $(PYTHON_EXE) $(FLOW_LIB)/overlap_lef.py)
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/views.hash
+	$(call run_stage,views_$*,FLOW_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)
+
+.PHONY: views
+views: $(FLOW_VIEWS)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib) $(FLOW_BUILD)/final.gds
+	cp $(SDC) $(FLOW_VIEWS)/
+	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/$(FLOW_TOP).gds
+	@ls -l $(FLOW_VIEWS)
 
 # FLOORPLAN CHECK
 # The check reads a layout that exists, and never builds one. The start stage

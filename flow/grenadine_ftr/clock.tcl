@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+source $::env(FLOW_LIB)/channels.tcl
 
 flow::load chains
 flow::read_constraints func
@@ -111,6 +112,7 @@ foreach {port inverter} $port_inverters {
     $input connect [[$block findBTerm $port] getNet]
     puts "FLOW inverter [$inverter getName] moved to the $port port net"
 }
+flow::join_channels
 detailed_placement
 estimate_parasitics -placement
 
@@ -236,6 +238,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$added} {
         break
     }
+    flow::join_channels
     detailed_placement
     estimate_parasitics -placement
 }
@@ -254,6 +257,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+flow::join_channels
 detailed_placement
 check_placement -verbose
 

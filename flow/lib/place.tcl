@@ -43,7 +43,10 @@ foreach blockage [$block getBlockages] {
 
 # GLOBAL PLACEMENT
 # Placement is driven by the functional mode, whose paths set the core period.
-global_placement -density $place_density -timing_driven -routability_driven
+# With the default overflow points the resizer's rebuffering stopped with
+# RSZ-2008 in the first timing-driven pass, so the passes run at 0.5 and 0.3.
+global_placement -density $place_density -timing_driven -routability_driven \
+    -timing_driven_net_reweight_overflow {50 30}
 
 foreach box $notch {
     odb::dbBlockage_create $block {*}$box
@@ -55,6 +58,18 @@ foreach box $notch {
 # and groups of at most tie_group loads, and each group gets its own tie.
 set tie_pins [dict create {*}$tie_high {*}$tie_low]
 set tie_count 0
+
+# A tie whose loads sit on a memory edge inside a fenced channel joins that
+# channel, since no other cell may be placed there.
+set channels {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL" && [regexp {_channel$} [$region getName]]} {
+        set box [lindex [$region getBoundaries] 0]
+        set margin [flow::dbu $macro_halo]
+        lappend channels $group [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]]
+    }
+}
 foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
     set master [$tie getMaster]
     set pin [dict get $tie_pins [$master getName]]
@@ -65,7 +80,11 @@ foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
         if {$inst eq $tie} {
             continue
         }
-        lassign [$inst getLocation] x y
+        # A memory's pins lie far from its origin, so loads are placed by their pins.
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
         dict lappend squares "[expr {$x / [flow::dbu $tie_square]}] [expr {$y / [flow::dbu $tie_square]}]" [list $x $y $iterm]
     }
     dict for {square loads} $squares {
@@ -85,8 +104,16 @@ foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
                 incr sum_x $x
                 incr sum_y $y
             }
-            $new_tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            set tie_x [expr {$sum_x / [llength $group]}]
+            set tie_y [expr {$sum_y / [llength $group]}]
+            $new_tie setLocation $tie_x $tie_y
             $new_tie setPlacementStatus PLACED
+            foreach {channel box} $channels {
+                lassign $box x1 y1 x2 y2
+                if {$tie_x >= $x1 && $tie_x < $x2 && $tie_y >= $y1 && $tie_y < $y2} {
+                    $channel addInst $new_tie
+                }
+            }
         }
     }
     if {![llength [$net getBTerms]]} {
