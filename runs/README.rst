@@ -88,6 +88,26 @@ estimate in tracks, area is standard cells in mm2.
      - not run
      - n/a
      - `r07_clock_trees.rst`_
+   * - r08
+     - 8f37614
+     - clock trees balanced, shift hold, global route stopped on overflow
+     - -0.38
+     - -22.41
+     - +0.03
+     - 2,738
+     - not run
+     - n/a
+     - `r08_r09_global_route.rst`_
+   * - r09
+     - 594653d
+     - fenced lane channels, global route stopped on overflow
+     - -0.13
+     - -0.73
+     - +0.03
+     - 15,757
+     - not run
+     - n/a
+     - `r08_r09_global_route.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -95,3 +115,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r05_mutants_pass.rst: r05_mutants_pass.rst
 .. _r06_outline.rst: r06_outline.rst
 .. _r07_clock_trees.rst: r07_clock_trees.rst
+.. _r08_r09_global_route.rst: r08_r09_global_route.rst

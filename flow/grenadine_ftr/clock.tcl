@@ -1,5 +1,4 @@
 source $::env(FLOW_LIB)/flow.tcl
-source $::env(FLOW_LIB)/channels.tcl
 
 flow::load chains
 flow::read_constraints func
@@ -112,7 +111,6 @@ foreach {port inverter} $port_inverters {
     $input connect [[$block findBTerm $port] getNet]
     puts "FLOW inverter [$inverter getName] moved to the $port port net"
 }
-flow::join_channels
 detailed_placement
 estimate_parasitics -placement
 
@@ -238,8 +236,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$added} {
         break
     }
-    flow::join_channels
-    detailed_placement
+        detailed_placement
     estimate_parasitics -placement
 }
 tee -file $reports/clock_trees.txt {report_clock_latency -include_internal_latency}
@@ -257,7 +254,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-flow::join_channels
 detailed_placement
 check_placement -verbose
 

@@ -195,53 +195,5 @@ foreach lane {0 1 2 3} {
         $lane [llength $insts] $area $x1 $x2 $y2 [expr {100.0 * $area / (($x2 - $x1) * $y2)}]]
 }
 
-# LANE CHANNELS
-# Each channel between a lane's two capture memories holds their pin
-# registers and pin gates, and later the ties of their test inputs, and nothing
-# else. Logic that the placer spread into the channels talked to the south band
-# and to the other channel across the memories, which leave no upright track,
-# and global route overflowed there by 2,738 tracks.
-set capture_boxes {}
-foreach inst [flow::insts_of_master $capture_master] {
-    regexp -- $capture_pattern [flow::plain_name $inst] -> lane symbol
-    set box [$inst getBBox]
-    dict set capture_boxes $lane,$symbol [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {flow::um $value}]
-}
-foreach lane {0 1 2 3} {
-    set boxes [list [dict get $capture_boxes $lane,0] [dict get $capture_boxes $lane,1]]
-    lassign [lindex $boxes 0] x1 - x2 y1
-    lassign [lindex $boxes 1] - y2
-    set x1 [expr {$x1 - $macro_halo}]
-    set x2 [expr {$x2 + $macro_halo}]
-    if {$x1 - $die_x1 < $strip_width} {
-        set x1 $die_x1
-    }
-    if {$die_x2 - $x2 < $strip_width} {
-        set x2 $die_x2
-    }
-    set channel [list $x1 [expr {$y1 + $macro_halo}] $x2 [expr {$y2 - $macro_halo}]]
-
-    set members {}
-    foreach inst [$block getInsts] {
-        set name [flow::plain_name $inst]
-        if {[regexp {^u_mem_access\.cap_rdata\[(\d+)\]} $name -> bit] && $bit / 128 == $lane} {
-            lappend members $inst
-        } elseif {[regexp "^u_mem_access\\.g_cap\\\[$lane\\\]\\.g_sym\\\[\[01\]\\\]\\.(read_issued|u_pin_gate)" $name]} {
-            lappend members $inst
-        }
-    }
-    if {[llength $members] != 132} {
-        error "lane $lane channel: [llength $members] pin registers and gates, not 132"
-    }
-    set region [odb::dbRegion_create $block lane${lane}_channel]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}[flow::dbu_box $channel]
-    set group [odb::dbGroup_create $region lane${lane}_pins]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    puts [format "FLOW channel lane %d: %d cells, box (%.2f %.2f) (%.2f %.2f)" $lane [llength $members] {*}$channel]
-}
-
 flow::report_cells floorplan
 flow::save floorplan

@@ -1,5 +1,4 @@
 source $::env(FLOW_LIB)/flow.tcl
-source $::env(FLOW_LIB)/channels.tcl
 
 flow::load hold
 
@@ -33,7 +32,6 @@ if {$overflow > 0} {
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-flow::join_channels
 check_placement -verbose
 
 # TIMING AT GLOBAL ROUTE
@@ -47,7 +45,6 @@ report_tns
 # FILL
 # Plain fill cells only, because decap cells break M1.b next to some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-flow::join_channels
 check_placement -verbose
 
 write_guides $build/groute.guide

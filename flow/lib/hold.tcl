@@ -1,5 +1,4 @@
 source $::env(FLOW_LIB)/flow.tcl
-source $::env(FLOW_LIB)/channels.tcl
 
 flow::load cts
 set ::clock_tree_built 1
@@ -12,7 +11,6 @@ estimate_parasitics -placement
 # between trees of different depth get their hold delay here.
 report_worst_slack -min
 repair_timing -hold -hold_margin 0.03
-flow::join_channels
 detailed_placement
 check_placement -verbose
 

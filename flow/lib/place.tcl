@@ -58,18 +58,6 @@ foreach box $notch {
 # and groups of at most tie_group loads, and each group gets its own tie.
 set tie_pins [dict create {*}$tie_high {*}$tie_low]
 set tie_count 0
-
-# A tie whose loads sit on a memory edge inside a fenced channel joins that
-# channel, since no other cell may be placed there.
-set channels {}
-foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL" && [regexp {_channel$} [$region getName]]} {
-        set box [lindex [$region getBoundaries] 0]
-        set margin [flow::dbu $macro_halo]
-        lappend channels $group [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [expr {[$box yMax] + $margin}]]
-    }
-}
 foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
     set master [$tie getMaster]
     set pin [dict get $tie_pins [$master getName]]
@@ -104,16 +92,8 @@ foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
                 incr sum_x $x
                 incr sum_y $y
             }
-            set tie_x [expr {$sum_x / [llength $group]}]
-            set tie_y [expr {$sum_y / [llength $group]}]
-            $new_tie setLocation $tie_x $tie_y
+            $new_tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $new_tie setPlacementStatus PLACED
-            foreach {channel box} $channels {
-                lassign $box x1 y1 x2 y2
-                if {$tie_x >= $x1 && $tie_x < $x2 && $tie_y >= $y1 && $tie_y < $y2} {
-                    $channel addInst $new_tie
-                }
-            }
         }
     }
     if {![llength [$net getBTerms]]} {
