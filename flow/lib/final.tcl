@@ -5,7 +5,7 @@ read_guides $build/groute.guide
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antennas.txt
 
 # FINAL VIEWS

@@ -3,11 +3,13 @@ source $::env(FLOW_LIB)/flow.tcl
 flow::load hold
 
 # LAYERS
-# Metal2 and Metal3 carry the pin access, so they keep the most headroom.
+# Metal2 and Metal3 carry the pin access, so they keep the most headroom. With
+# 0.65, 0.5 and 0.15 the nets leaving the west lane channels overflowed by
+# 1,835 tracks, and with 0.4, 0.3 and 0.1 by 32 at the channels' mouths.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 # GLOBAL ROUTE
 # The router keeps its result despite overflow, so that the congestion table is
