@@ -108,6 +108,16 @@ estimate in tracks, area is standard cells in mm2.
      - not run
      - n/a
      - `r08_r09_global_route.rst`_
+   * - r10
+     - dc06ef8
+     - global route without overflow, detailed route without violations
+     - -2.60 at global route
+     - -140.69
+     - -1.35
+     - 0
+     - router 0; decks not run
+     - 1.26 after the trees
+     - `r10_route.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -116,3 +126,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r06_outline.rst: r06_outline.rst
 .. _r07_clock_trees.rst: r07_clock_trees.rst
 .. _r08_r09_global_route.rst: r08_r09_global_route.rst
+.. _r10_route.rst: r10_route.rst

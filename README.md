@@ -10,9 +10,11 @@ to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG
 ![Layout after the clock trees](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
-`signoff`'s bench, coverage and mutant checks. The layout has placement on an outline set from
-synthesis, eight scan chains and first clock trees; global routing still overflows, so there is
-no routed database, GDS or whole `signoff` run yet. Every open item stands in
+`signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to
+detailed routing: eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for
+`shift`, global route without overflow and detailed route without violations (run r10). Timing
+at global route misses setup by 2.60 ns, because the core tree's wires go round the capture
+memories, and no GDS or whole `signoff` run is recorded yet. Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
@@ -23,25 +25,27 @@ gave them.
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.262 ns at global placement, 0.00 after the clock trees (placement parasitics); not routed | r06, r07 |
-| Hold, slow and fast corners, 50 ps | no negative slack | func +0.03 ns after the trees; shift -1.34 ns slow, -0.89 ns fast | r07 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 1.22 ns; 0.44 ns on one edge, 0.74 ns across the Q inverter | r07 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.97 ns and 2.49 ns | r07 |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.45 ns after the trees (placement parasitics), -2.60 ns at global route; not extracted | r10 |
+| Hold, slow and fast corners, 50 ps | no negative slack | func +0.03 ns after the trees, -1.35 ns at global route; shift +0.03 ns after its hold stage | r10 |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | inverter moved ahead of the tree; not measured on a routed layout | r10 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 1.90 to 2.46 ns after balancing (placement parasitics), up to 3.89 ns at global route | r10 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.73 ns and 0.46 ns | r07 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.549 ns worst, 0.127 ns spread (12 buses, placement parasitics) | own script on the clock-tree database |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.549 ns worst, 0.127 ns spread (12 buses, placement parasitics) | own script on the r07 clock-tree database |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; `signoff --early` passes sdc and constrained | r06 |
-| Starting utilisation | 53% | 54.6% of the L, 49.0% of the box | r06 |
+| Starting utilisation | 53% | 55.0% of the L, 49.3% of the box | r10 floorplan check |
 | Static IR drop per rail | 3% | not run (core Metal5 straps missing) | |
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
 | Coverage, lines and branches | 90% | 98.2% and 97.7% | r04 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r05 |
+| Routing | no overflow, no router violation | 0 and 0 | r10 |
+| Antennas | none | 54 nets and 60 pins after detailed route (check_antennas) | r10 |
 | DRC and LVS | clean | not run | |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
 at twice the estimate, so the outline follows the measured area. The core power grid has
 Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs; the planned Metal5
-core straps are open.
+core straps are open. The views target has not been run on a routed database yet.
 
 ## Tools
 
@@ -55,8 +59,9 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLO
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of `.ci/run`: the bench, coverage and mutants through `signoff`, the flow to global placement with its checks, and `signoff --early` on the placed database |
-| `make flow` | the layout from synthesis on, with timing of `func` and `shift` at both corners and the floorplan check (it stops at global route while routing overflows) |
-| `make signoff` | `make flow`, the whole `signoff` run and the project's own checks (clock trees, Gray buses, scan shift, GDS, bench figures) |
+| `make flow` | the layout from synthesis to GDS, with timing of `func` and `shift` at both corners and the floorplan check |
+| `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the L on the overlap layer, Liberty and SPEF for each corner, netlist, SDC and GDS |
+| `make signoff` | `make flow`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, bench figures) |
 | `make model` | the model's own checks and the case generator's comparison with `tests/cases/` |
 | `make bench` | `signoff run --only lock,design,bench` |
 
