@@ -57,23 +57,28 @@ set_output_delay {*}$outside -max 10.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # FUNCTIONAL CROSSINGS
-# With scan_en high every scan flop takes its scan input, so a path from
-# another clock that ends on a flop's D pin is never captured in shift. Paths
-# between clocks through the lockup latches stay timed.
+# With scan_en high every scan flop takes its scan input, so a path from a
+# register of another clock that ends on a flop's D pin is never captured in
+# shift. Such a path keeps the crossing bound of the functional mode, and its
+# hold is not checked. Paths between clocks through the lockup latches stay timed.
 set shift_clocks [lmap clock [all_clocks] {get_property $clock name}]
 foreach name $shift_clocks {
-    set others [get_clocks [lsearch -all -inline -exact -not $shift_clocks $name]]
+    set others [all_registers -clock [lsearch -all -inline -exact -not $shift_clocks $name]]
     set data_pins [get_pins -of_objects [all_registers -clock $name -edge_triggered] -filter "lib_pin_name == D"]
-    set_false_path -from $others -to $data_pins
+    set_max_delay 4.0 -ignore_clock_latency -from $others -to $data_pins
+    set_false_path -hold -from $others -to $data_pins
 }
 
 # Test mode drives every reset tree from core_rst_n. The register-port and
 # lane resets still pass their registered sources through gates whose other
 # input is test mode, in a form that case analysis does not block. Their
-# recovery and removal paths into the other clock cannot occur in shift.
+# recovery paths into the other clock keep the crossing bound, and their
+# removal paths cannot occur in shift.
 set core_resets [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == RESET_B"]
-set_false_path -from [get_cells u_reg_bridge.hresetn_registered*] -to $core_resets
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells u_reg_bridge.hresetn_registered*] -to $core_resets
+set_false_path -hold -from [get_cells u_reg_bridge.hresetn_registered*] -to $core_resets
 foreach lane {0 1 2 3} {
     set lane_resets [get_pins -of_objects [all_registers -clock rx_clk$lane -edge_triggered] -filter "lib_pin_name == RESET_B"]
-    set_false_path -from [get_cells g_lane\[$lane\].u_lane_align.lane_hold*] -to $lane_resets
+    set_max_delay 4.0 -ignore_clock_latency -from [get_cells g_lane\[$lane\].u_lane_align.lane_hold*] -to $lane_resets
+    set_false_path -hold -from [get_cells g_lane\[$lane\].u_lane_align.lane_hold*] -to $lane_resets
 }
