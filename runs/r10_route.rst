@@ -75,8 +75,10 @@ on both sides of a memory, and its routed clock wires go round the memory.
 The setup misses at the tree stage are the capture memories' read paths into
 their pin registers, whose clock is balanced 0.5 ns later than before.
 
-The routed database of this first detailed route was removed when its make was
-stopped before the GDS stage, and the same commit was run again to GDS.
+The routed database of this detailed route was removed when its make was
+stopped before the GDS stage. Commit d4443a8 then changed the shift
+constraints, which the hold stage reads, so the layout is rebuilt from that
+stage on.
 
 Not run in this record: extraction, the GDS and every sign-off check that needs
 them.

@@ -14,7 +14,8 @@ The design is **not signed off**. The RTL, model and bench are complete at full 
 detailed routing: eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for
 `shift`, global route without overflow and detailed route without violations (run r10). Timing
 at global route misses setup by 2.60 ns, because the core tree's wires go round the capture
-memories, and no GDS or whole `signoff` run is recorded yet. Every open item stands in
+memories, and no GDS or whole `signoff` run is recorded yet. The routed database of r10 was not
+kept, and the layout is rebuilt from the hold stage on after a change to the `shift` constraints. Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
