@@ -53,7 +53,7 @@ INPUTS_abstract := $(COMMON) $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/overlap_lef.py
 INPUTS_views := $(COMMON) $(FLOW_LIB)/views.tcl $(FLOW_SDC_func)
 INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
 INPUTS_congestion := $(COMMON) $(FLOW_LIB)/congestion.tcl
-INPUTS_image := $(COMMON) $(FLOW_LIB)/write_def.tcl $(FLOW_LIB)/layout_image.py
+INPUTS_image := $(FLOW_LIB)/layout_image.py
 
 TOOLS := $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
@@ -128,8 +128,8 @@ $(foreach stage,place detail cts final,$(foreach mode,func shift,$(eval $(call t
 $(FLOW_REPORTS)/congestion.txt: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/congestion.hash
 	$(call run_stage,congestion,$(OPENROAD) $(FLOW_LIB)/congestion.tcl)
 
-$(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/detail.odb $(FLOW_BUILD)/image.hash
-	$(call run_stage,image,$(OPENROAD) $(FLOW_LIB)/write_def.tcl && $(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
+$(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/image.hash
+	$(call run_stage,image,$(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
 
 # HAND-OFF VIEWS
 # The abstract carries the L on the overlap layer. Each corner's timing model

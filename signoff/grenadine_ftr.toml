@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 stage = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

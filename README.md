@@ -7,7 +7,7 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Layout after the clock trees](runs/layout.png)
+![Routed layout of run r10](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
 `signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to
