@@ -37,7 +37,7 @@ set nets [dict create source $clock_net]
 foreach {name parent x y} $trunk {
     set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$name"]
     [$buffer findITerm A] connect [dict get $nets $parent]
-    set net [odb::dbNet_create $block "clock_trunk_$name"]
+    set net [odb::dbNet_create $block "clock_trunk_${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $buffer setLocation [flow::dbu $x] [flow::dbu $y]
