@@ -68,17 +68,3 @@ foreach name $shift_clocks {
     set_max_delay 4.0 -ignore_clock_latency -from $others -to $data_pins
     set_false_path -hold -from $others -to $data_pins
 }
-
-# Test mode drives every reset tree from core_rst_n. The register-port and
-# lane resets still pass their registered sources through gates whose other
-# input is test mode, in a form that case analysis does not block. Their
-# recovery paths into the other clock keep the crossing bound, and their
-# removal paths cannot occur in shift.
-set core_resets [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == RESET_B"]
-set_max_delay 4.0 -ignore_clock_latency -from [get_cells u_reg_bridge.hresetn_registered*] -to $core_resets
-set_false_path -hold -from [get_cells u_reg_bridge.hresetn_registered*] -to $core_resets
-foreach lane {0 1 2 3} {
-    set lane_resets [get_pins -of_objects [all_registers -clock rx_clk$lane -edge_triggered] -filter "lib_pin_name == RESET_B"]
-    set_max_delay 4.0 -ignore_clock_latency -from [get_cells g_lane\[$lane\].u_lane_align.lane_hold*] -to $lane_resets
-    set_false_path -hold -from [get_cells g_lane\[$lane\].u_lane_align.lane_hold*] -to $lane_resets
-}

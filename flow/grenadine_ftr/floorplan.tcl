@@ -99,6 +99,25 @@ proc place_group {name ports edge span} {
     set index 0
     foreach port $ports {
         set along [expr {$first + $index * $step}]
+        # A pin on the south edges must clear the via stacks that join the
+        # rails to each TopMetal1 strap, one every half pitch, and stays a
+        # track clear of the pin before it.
+        if {$edge in {south notch_south}} {
+            set half_pitch [expr {$::pdn_tm1_pitch / 2.0}]
+            set clearance [expr {$::pdn_tm1_width / 2.0 + 1.5}]
+            set wanted $along
+            while {abs(fmod($along - $::pdn_tm1_offset + $half_pitch / 2.0, $half_pitch) - $half_pitch / 2.0) < $clearance
+                    || ($index > 0 && $along < $previous + 0.96)} {
+                set along [expr {$along + 0.48}]
+            }
+            if {$along > $last} {
+                set along $wanted
+                while {abs(fmod($along - $::pdn_tm1_offset + $half_pitch / 2.0, $half_pitch) - $half_pitch / 2.0) < $clearance} {
+                    set along [expr {$along - 0.48}]
+                }
+            }
+            set previous $along
+        }
         # Pins sit on the routing grid of their layer, 0.48 um across and 0.42 um up.
         switch $edge {
             south {
