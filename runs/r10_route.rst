@@ -80,5 +80,58 @@ stopped before the GDS stage. Commit d4443a8 then changed the shift
 constraints, which the hold stage reads, so the layout is rebuilt from that
 stage on.
 
-Not run in this record: extraction, the GDS and every sign-off check that needs
-them.
+Whole sign-off run
+------------------
+
+The routed database of the first route was lost, but the same commit was
+routed again by make through the GDS stage (detailed route again ended with no
+violation), and that layout was kept in a folder of its own and judged by
+``signoff run`` with every check, both modes, the slow, typical and fast
+corners and the constraints of commit d4443a8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Main violation
+   * - lock, design, size, bench, coverage, mutants, sdc
+     - pass
+     -
+   * - placement, grid, macros, corners, constrained
+     - pass
+     - their pending rows had to go
+   * - routing
+     - 5 of 6
+     - one short of ``scan_out[5]``'s Metal2 pin with the VSS via stack under a TopMetal1 strap
+   * - lvs
+     - 10 of 11
+     - the same short
+   * - slack
+     - 32 of 42
+     - setup -2.47 ns (404 endpoints), hold -0.71 ns (91 endpoints) at every corner and in shift
+   * - clocks
+     - 37 of 40
+     - core port-register skew 0.54 ns, clock slew 818 ps on nine lane 1 derotator clock pins
+   * - electrical
+     - 0 of 19
+     - 365 slew and 229 capacitance misses at the slow corner, fanout 16 on three pin-clock root buffers
+   * - antenna
+     - 0 of 1
+     - 54 nets, worst ratio 352 on Metal3
+   * - parasitics
+     - 0 of 3
+     - the eight trunk nets, named like their buffers, got none
+   * - gatesim, rtl, structure, equiv, crossings, power, ir
+     - not judged
+     - Yosys refused the final netlist (a trunk net and its buffer shared a name); the synthesised netlist's bus ports are split into bits
+   * - exceptions
+     - 2 of 3
+     - four reset exceptions in shift matched no path
+
+The trunk nets are named apart (commit 1aff731), the south pins keep off the
+strap via stacks and the unmatched exceptions are gone (commit 1d5fead). The
+split bus ports come from ``splitnets -ports`` in synthesis; removing it
+changes the port names that the chain script looks up, so it waits for the
+next full run.
+

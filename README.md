@@ -10,14 +10,15 @@ to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG
 ![Routed layout of run r10](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
-`signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to
-detailed routing: eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for
-`shift`, global route without overflow and detailed route without violations (run r10). Timing
-at global route misses setup by 2.60 ns, because the core tree's wires go round the capture
-memories, and no GDS or whole `signoff` run is recorded yet. The routed database of r10 was not
-kept, and the layout is rebuilt from the hold stage on after a change to the `shift` constraints. Every open item stands in
-[signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
-gave them.
+`signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
+eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for `shift`, global
+route without overflow and detailed route without violations (run r10). A whole `signoff` run on
+that layout passed placement, grid, macros, corners, constrained and sdc, and found one short
+(a scan output pin on a strap's via stack, also the one LVS miss), setup -2.47 ns and hold
+-0.71 ns, antenna, slew and capacitance misses, and a final netlist that Yosys could not read;
+the last two causes are fixed in the scripts and wait for the next full run. Every open item
+stands in [signoff/pending](signoff/pending). Figures below name the run in
+[runs/](runs/README.rst) that gave them.
 
 ## Targets and results
 
@@ -26,10 +27,10 @@ gave them.
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.45 ns after the trees (placement parasitics), -2.60 ns at global route; not extracted | r10 |
-| Hold, slow and fast corners, 50 ps | no negative slack | func +0.03 ns after the trees, -1.35 ns at global route; shift +0.03 ns after its hold stage | r10 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | inverter moved ahead of the tree; not measured on a routed layout | r10 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 1.90 to 2.46 ns after balancing (placement parasitics), up to 3.89 ns at global route | r10 |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -2.47 ns, 404 of 15,522 endpoints (extracted, whole run) | r10 |
+| Hold, slow and fast corners, 50 ps | no negative slack | -0.71 ns at every corner and in shift, 91 endpoints (extracted, whole run) | r10 |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | inverter moved ahead of the tree; own script not yet run on the routed layout | r10 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 1.90 to 2.46 ns after balancing (placement parasitics), up to 3.89 ns at global route; port-register skew 0.54 ns in the whole run | r10 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.73 ns and 0.46 ns | r07 |
 | Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.549 ns worst, 0.127 ns spread (12 buses, placement parasitics) | own script on the r07 clock-tree database |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; `signoff --early` passes sdc and constrained | r06 |
@@ -38,8 +39,8 @@ gave them.
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
 | Coverage, lines and branches | 90% | 98.2% and 97.7% | r04 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r05 |
-| Routing | no overflow, no router violation | 0 and 0 | r10 |
-| Antennas | none | 54 nets and 60 pins after detailed route (check_antennas) | r10 |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, 1 short (scan_out[5] pin on a strap via stack) | r10 |
+| Antennas | none | 54 nets (worst ratio 352, limit 200) | r10 |
 | DRC and LVS | clean | not run | |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
