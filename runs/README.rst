@@ -110,12 +110,12 @@ estimate in tracks, area is standard cells in mm2.
      - `r08_r09_global_route.rst`_
    * - r10
      - dc06ef8
-     - global route without overflow, detailed route without violations
-     - -2.60 at global route
-     - -140.69
-     - -1.35
+     - routed, GDS and a whole sign-off run
+     - -2.468 (extracted)
+     - see record
+     - -0.714
      - 0
-     - router 0; decks not run
+     - DRC clean, 1 short
      - 1.26 after the trees
      - `r10_route.rst`_
 

@@ -98,9 +98,9 @@ corners and the constraints of commit d4443a8.
    * - lock, design, size, bench, coverage, mutants, sdc
      - pass
      -
-   * - placement, grid, macros, corners, constrained
+   * - drc, placement, grid, macros, corners, constrained
      - pass
-     - their pending rows had to go
+     - their pending rows had to go; DRC with the kit's deck, density not checked
    * - routing
      - 5 of 6
      - one short of ``scan_out[5]``'s Metal2 pin with the VSS via stack under a TopMetal1 strap
@@ -128,6 +128,22 @@ corners and the constraints of commit d4443a8.
    * - exceptions
      - 2 of 3
      - four reset exceptions in shift matched no path
+
+The run wrote runs/signoff.csv and ended with SIGNOFF FAIL (8 checks passed
+outright, the rest failed, open or not judged as above). Its figures::
+
+    setup_slack_ns=-2.4679 hold_slack_ns=-0.71369 cell_area_um2=1.2713e+06
+    wire_length_um=5.1886e+06 timed_endpoints=34243 exceptions=17
+
+The project's scripts on the same layout, extracted at nominal RC:
+
+* clock trees, slow corner: ``core_clk`` 1.59 to 3.10 ns (skew 1.51 ns, fail),
+  lanes 0.53 to 0.63 ns with skew 0.03 to 0.09 ns and 0.01 ns across the
+  inverter (pass), ``hclk`` 0.60 to 0.62 ns (pass);
+* Gray buses: 12 of 12 found, worst 0.538 ns, widest spread 0.078 ns (pass).
+
+The scan shift simulation, the four-state check, the GDS checks and the views
+were not run on this layout.
 
 The trunk nets are named apart (commit 1aff731), the south pins keep off the
 strap via stacks and the unmatched exceptions are gone (commit 1d5fead). The

@@ -13,7 +13,7 @@ The design is **not signed off**. The RTL, model and bench are complete at full 
 `signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
 eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for `shift`, global
 route without overflow and detailed route without violations (run r10). A whole `signoff` run on
-that layout passed placement, grid, macros, corners, constrained and sdc, and found one short
+that layout passed DRC, placement, grid, macros, corners, constrained and sdc, and found one short
 (a scan output pin on a strap's via stack, also the one LVS miss), setup -2.47 ns and hold
 -0.71 ns, antenna, slew and capacitance misses, and a final netlist that Yosys could not read;
 the last two causes are fixed in the scripts and wait for the next full run. Every open item
@@ -29,10 +29,10 @@ stands in [signoff/pending](signoff/pending). Figures below name the run in
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
 | core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -2.47 ns, 404 of 15,522 endpoints (extracted, whole run) | r10 |
 | Hold, slow and fast corners, 50 ps | no negative slack | -0.71 ns at every corner and in shift, 91 endpoints (extracted, whole run) | r10 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | inverter moved ahead of the tree; own script not yet run on the routed layout | r10 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 1.90 to 2.46 ns after balancing (placement parasitics), up to 3.89 ns at global route; port-register skew 0.54 ns in the whole run | r10 |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.73 ns and 0.46 ns | r07 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.549 ns worst, 0.127 ns spread (12 buses, placement parasitics) | own script on the r07 clock-tree database |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.63 ns and 0.09 ns worst lane, 0.01 ns across the inverter (routed, own script) | r10 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 3.10 ns and 1.51 ns on the routed layout (own script); 1.90 to 2.46 ns after balancing with placement parasitics | r10 |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.62 ns and 0.02 ns (routed, own script) | r10 |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.538 ns worst, 0.078 ns spread (12 buses, routed layout) | r10, own script |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; `signoff --early` passes sdc and constrained | r06 |
 | Starting utilisation | 53% | 55.0% of the L, 49.3% of the box | r10 floorplan check |
 | Static IR drop per rail | 3% | not run (core Metal5 straps missing) | |
@@ -41,7 +41,8 @@ stands in [signoff/pending](signoff/pending). Figures below name the run in
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r05 |
 | Routing | no overflow, no violation, no short | 0 overflow, router clean, 1 short (scan_out[5] pin on a strap via stack) | r10 |
 | Antennas | none | 54 nets (worst ratio 352, limit 200) | r10 |
-| DRC and LVS | clean | not run | |
+| DRC | clean, no waiver | clean (kit deck; density not checked) | r10 |
+| LVS | clean | one short (scan_out[5] with VSS), else matched | r10 |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
