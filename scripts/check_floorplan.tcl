@@ -346,7 +346,7 @@ if {![llength $scan_flops]} {
     set lengths {}
     set visited 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+        set port [$block findBTerm [format {scan_in[%d]} $chain]]
         set length 0
         set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
         while {$net ne "NULL"} {

@@ -112,6 +112,138 @@ foreach {port inverter} $port_inverters {
     puts "FLOW inverter [$inverter getName] moved to the $port port net"
 }
 detailed_placement
+
+# FAR SINKS AND FANOUT
+# On r10 the builder left a lane 1 derotator register on a net of leaf buffers
+# 350 um from its driver (818 ps of clock slew), and the pin-clock roots drove
+# 16 loads against the cells' fanout limit of 8. A sink further than
+# far_sink_distance from its driver gets a buffer of its own group, and a
+# clock buffer with more than eight loads is split into copies, each driving a
+# compact share of them. Both run until nothing is left to do.
+set far_sink_distance 150
+set far_group_size 60
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_master [[ord::get_db] findMaster sg13g2_buf_4]
+set cleanup_count 0
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A pin's place is the centre of its shapes, so a memory's clock pin is found
+# on the memory's pin edge and not at its origin.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [flow::um $x] [flow::um $y]]
+}
+
+proc is_tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]
+}
+
+# Greedy groups: each pin joins the first group whose seed lies within size.
+proc group_pins {iterms size} {
+    set groups {}
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy members
+            if {abs($x - $gx) + abs($y - $gy) <= $size} {
+                lset groups $index [list $gx $gy [concat $members [list $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    return $groups
+}
+
+proc hang_on_buffer {net master members label} {
+    set block [ord::get_db_block]
+    set name "clock_${label}_[incr ::cleanup_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm X] connect $out
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $members {
+        lassign [iterm_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        $iterm disconnect
+        $iterm connect $out
+    }
+    set count [llength $members]
+    $buffer setLocation [flow::dbu [expr {$sx / $count}]] [flow::dbu [expr {$sy / $count}]]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set far_moves 0
+    set splits 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [iterm_xy $driver] dx dy
+        set far {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            lassign [iterm_xy $iterm] x y
+            if {![is_tree_cell [$iterm getInst]] && abs($x - $dx) + abs($y - $dy) > $far_sink_distance} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] && [llength $loads] > 1} {
+            foreach group [group_pins $far $far_group_size] {
+                hang_on_buffer $net $far_master [lindex $group 2] far
+                incr far_moves
+            }
+            continue
+        }
+        if {[llength $loads] > 8} {
+            # Loads in order along x, then cut into shares of at most eight.
+            set ordered [lsort -real -index 0 [lmap iterm $loads {list [lindex [iterm_xy $iterm] 0] $iterm}]]
+            set ordered [lmap pair $ordered {lindex $pair 1}]
+            set input_net [[[$driver getInst] findITerm A] getNet]
+            set master [[$driver getInst] getMaster]
+            set shares [expr {int(ceil([llength $ordered] / 8.0))}]
+            set size [expr {int(ceil([llength $ordered] / double($shares)))}]
+            for {set start $size} {$start < [llength $ordered]} {incr start $size} {
+                hang_on_buffer $input_net $master [lrange $ordered $start [expr {$start + $size - 1}]] split
+                incr splits
+            }
+        }
+    }
+    puts "FLOW clock clean-up round $round: $far_moves far groups, $splits splits"
+    if {!$far_moves && !$splits} {
+        break
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # PROPAGATED CLOCKS
@@ -191,23 +323,28 @@ proc clock_branches {port} {
 
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_count 0
+# Each chain sits at its pins: a branch's pins are grouped within 60 um, and
+# every group gets a chain of its own. On r10 one chain drove three capture
+# memories 800 um apart (811 ps of slew at their clock pins).
 proc insert_delay {pins count} {
     set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    set net [[lindex $iterms 0] getNet]
-    lassign [[[lindex $iterms 0] getInst] getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        set name "clock_delay_[incr ::delay_count]"
-        set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master $name]
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
+    foreach group [group_pins $iterms $::far_group_size] {
+        lassign $group x y members
+        set net [[lindex $members 0] getNet]
+        for {set index 0} {$index < $count} {incr index} {
+            set name "clock_delay_[incr ::delay_count]"
+            set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master $name]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [flow::dbu $x] [flow::dbu $y]
+            $buffer setPlacementStatus PLACED
+        }
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
 }
 

@@ -165,22 +165,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # takes the bit, and the chain would lose a cycle there.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster [lindex $tie_high 0]]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set file [open $reports/scan_chains.txt w]
 set lockup_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $chains $chain]
 
     # Scan input, through its port buffer if it has one
-    set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+    set port [$block findBTerm [format {scan_in[%d]} $chain]]
     set net [$port getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in_$chain"]
         $port connect $net
     }
+    set buffered 0
     foreach iterm [$net getITerms] {
         if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
             set net [[[$iterm getInst] findITerm X] getNet]
+            set buffered 1
         }
+    }
+    # An input that the netlist leaves unread has no port buffer yet: the
+    # chain gets one at the pin, so that no port meets a flop directly.
+    if {!$buffered} {
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_${chain}_buffer"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+        [$buffer findITerm X] connect $net
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+        $buffer setPlacementStatus PLACED
     }
 
     puts $file "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $flops] flops"
@@ -214,7 +228,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # Scan output, in place of the constant that drove it
-    set port [$block findBTerm [format {scan_out\[%d\]} $chain]]
+    set port [$block findBTerm [format {scan_out[%d]} $chain]]
     set cut $port
     set driven [$port getNet]
     while {$driven ne "NULL"} {

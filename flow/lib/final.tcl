@@ -6,7 +6,29 @@ read_guides $build/groute.guide
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# ANTENNAS
+# Diodes go in while the rows are still free of fill, and each round routes the
+# changed nets again. On r10, routed without this loop, 54 nets broke a rule.
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [check_antennas]
+    if {![string is integer -strict $nets]} {
+        error "check_antennas returned no count: $nets"
+    }
+    puts "FLOW antenna round $round: $nets nets"
+    if {!$nets} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/antennas.txt
+
+# FILL
+# Plain fill cells only, because decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
 
 # FINAL VIEWS
 # The database and the DEF are written before any extraction, which drops the router's patches.

@@ -1,53 +1,96 @@
 source $::env(FLOW_LIB)/flow.tcl
 
-flow::load hold
-
-# LAYERS
-# Metal2 and Metal3 carry the pin access, so they keep the most headroom. With
-# 0.65, 0.5 and 0.15 the nets leaving the west lane channels overflowed by
-# 1,835 tracks, and with 0.4, 0.3 and 0.1 by 32 at the channels' mouths.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
-
-# GLOBAL ROUTE
 # The router keeps its result despite overflow, so that the congestion table is
 # written, and the stage then stops on any overflow, since detailed routing
 # would not converge.
-tee -file $reports/global_route.log "global_route -allow_congestion -congestion_iterations 30 -verbose -congestion_report_file $reports/global_route_congestion.rpt"
-set file [open $reports/global_route.log]
-set log [read $file]
-close $file
-set start [string first "Final congestion report:" $log]
-if {$start < 0} {
-    error "global_route printed no congestion report"
+proc flow::check_overflow {log_file} {
+    set file [open $log_file]
+    set log [read $file]
+    close $file
+    set start [string last "Final congestion report:" $log]
+    if {$start < 0} {
+        error "global_route printed no congestion report in $log_file"
+    }
+    set table [string range $log $start end]
+    puts "FLOW global route\n[string range $table 0 [string first "\n\n" $table]]"
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $table -> overflow]} {
+        error "no total line in the congestion report of $log_file"
+    }
+    if {$overflow > 0} {
+        error "global route leaves an overflow of $overflow"
+    }
 }
-set table [string range $log $start end]
-puts "FLOW global route\n[string range $table 0 [string first "\n\n" $table]]"
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $table -> overflow]} {
-    error "no total line in the congestion report"
+
+flow::load hold
+
+# LAYERS
+# Metal2 carries the pin access, so it keeps the most headroom. With 0.65, 0.5
+# and 0.15 the nets leaving the west lane channels overflowed by 1,835 tracks;
+# 0.4, 0.25 and 0.05 routed globally but left Metal2 so full that detailed
+# routing took 54 minutes. 0.6, 0.2 and none above routed globally without
+# overflow after 50 rounds on the same placement.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+
+# An incremental route prints no congestion table. Without -allow_congestion
+# it stops on overflow, and it writes its report file only when congested.
+proc flow::route_incremental {label} {
+    set report $::reports/global_route_congestion_$label.rpt
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report
+    if {[file exists $report] && [file size $report] > 0} {
+        error "the incremental route after $label repair left congestion, see $report"
+    }
+    puts "FLOW incremental route after $label repair: no overflow"
 }
-if {$overflow > 0} {
-    error "global route leaves an overflow of $overflow"
-}
+
+# GLOBAL ROUTE
+tee -file $reports/global_route.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion.rpt"
+flow::check_overflow $reports/global_route.log
+
+# REPAIR AT GLOBAL ROUTE
+# Placement estimates missed the detours round the memories: on the routed r10
+# layout 365 pins broke the slew limit and 229 the capacitance limit at the
+# slow corner, and a memory pin register's output carried 642 fF. Design rules,
+# setup and hold are repaired here on the router's parasitics, against the
+# propagated trees. The scan enable is freed for hold repair as in the tree
+# stage, and paths from it belong to shift.
+set ::clock_tree_built 1
+flow::read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+puts "FLOW before repair at global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+flow::route_incremental design
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+flow::route_incremental timing
+check_placement -verbose
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 
 # TIMING AT GLOBAL ROUTE
-set ::clock_tree_built 1
-flow::read_constraints func
 estimate_parasitics -global_routing
+puts "FLOW after repair at global route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# FILL
-# Plain fill cells only, because decap cells break M1.b next to some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $build/groute.guide
 flow::report_cells "global route"

@@ -46,7 +46,6 @@ abc -script $::env(FLOW_ABC_SCRIPT) -liberty $slow_cells -constr $constraints \
 yosys rename -enumerate -pattern _%_
 flatten
 opt_clean -purge
-splitnets -ports
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
