@@ -47,6 +47,7 @@ INPUTS_chains := $(COMMON) $(FLOW_LIB)/chains.tcl
 INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(FLOW_SDC_func)
 INPUTS_hold := $(COMMON) $(FLOW_LIB)/hold.tcl $(FLOW_SDC_shift)
 INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(FLOW_SDC_func)
+INPUTS_hold_groute := $(COMMON) $(FLOW_LIB)/hold_groute.tcl $(FLOW_SDC_shift)
 INPUTS_final := $(COMMON) $(FLOW_LIB)/final.tcl
 INPUTS_gds := $(FLOW_LIB)/stream_gds.py
 INPUTS_abstract := $(COMMON) $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/overlap_lef.py
@@ -111,7 +112,10 @@ $(FLOW_BUILD)/hold.odb: $(FLOW_BUILD)/hold.hash $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
 	$(call run_stage,groute,$(OPENROAD) $(FLOW_LIB)/global_route.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/groute.odb
+$(FLOW_BUILD)/hold_groute.odb: $(FLOW_BUILD)/hold_groute.hash $(FLOW_BUILD)/groute.odb
+	$(call run_stage,hold_groute,$(OPENROAD) $(FLOW_LIB)/hold_groute.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/hold_groute.odb
 	$(call run_stage,final,$(OPENROAD) $(FLOW_LIB)/final.tcl)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash $(FLOW_BUILD)/final.odb
@@ -163,9 +167,9 @@ check-floorplan:
 	$(call check_floorplan,$(FLOORPLAN_INPUT),$(FLOORPLAN_STAGE))
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place repair detail chains cts hold groute final gds flow ci-flow clean-flow
+.PHONY: synth floorplan scan pdn place repair detail chains cts hold groute hold_groute final gds flow ci-flow clean-flow
 synth: $(FLOW_BUILD)/synth.v
-floorplan scan pdn place repair detail chains cts hold groute final: %: $(FLOW_BUILD)/%.odb
+floorplan scan pdn place repair detail chains cts hold groute hold_groute final: %: $(FLOW_BUILD)/%.odb
 gds: $(FLOW_BUILD)/final.gds
 
 FLOW_REPORT_FILES := $(foreach stage,place detail cts final,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))

@@ -302,12 +302,15 @@ proc clock_branches {port} {
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set registers {}
+        set memories {}
         foreach load [tree_loads $net] {
             set cell [get_cells -of_objects $load]
             set master [get_property [get_lib_cells -of_objects $cell] name]
             if {[regexp {^sg13g2_slgcp} $master]} {
                 set gate_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-                lappend branches [list $load [branch_arrivals $gate_net]]
+                lappend branches [list $load [branch_arrivals $gate_net] gate]
+            } elseif {$master in $::macro_masters} {
+                lappend memories $load
             } elseif {[dict exists $::sink_pins [get_full_name $load]] || ![regexp {^sg13g2_(buf|inv)} $master]} {
                 lappend registers $load
             } else {
@@ -315,7 +318,10 @@ proc clock_branches {port} {
             }
         }
         if {[llength $registers]} {
-            lappend branches [list $registers [lmap pin $registers {get_property $pin arrival_max_rise}]]
+            lappend branches [list $registers [lmap pin $registers {get_property $pin arrival_max_rise}] register]
+        }
+        if {[llength $memories]} {
+            lappend branches [list $memories [lmap pin $memories {get_property $pin arrival_max_rise}] memory]
         }
     }
     return $branches
@@ -348,34 +354,56 @@ proc insert_delay {pins count} {
     }
 }
 
+# MEMORY LEAD
+# A memory's read takes 6.4 to 6.6 ns from its clock at the slow corner, of the
+# 8.51 ns period, while its address and data arrive with several ns to spare.
+# Memory clock pins are therefore balanced to a window that ends memory_lead
+# before the latest register, which the 0.8 ns skew limit over all sinks still
+# covers.
+set memory_lead 0.5
+set memory_window 0.2
+
 set unit_delay $clock_delay_estimate
 for {set round 1} {$round <= 3} {incr round} {
     set branches [clock_branches core_clk]
-    set latest [tcl::mathfunc::max {*}[concat {*}[lmap branch $branches {lindex $branch 1}]]]
-    set earliest [tcl::mathfunc::min {*}[concat {*}[lmap branch $branches {lindex $branch 1}]]]
-    set floor [expr {$latest - $clock_window}]
+    set register_arrivals [concat {*}[lmap branch $branches {
+        if {[lindex $branch 2] eq "memory"} continue
+        lindex $branch 1
+    }]]
+    set latest [tcl::mathfunc::max {*}$register_arrivals]
+    set earliest [tcl::mathfunc::min {*}$register_arrivals]
     set added 0
-    set wanted 0.0
     foreach branch $branches {
-        lassign $branch pins arrivals
+        lassign $branch pins arrivals kind
+        if {$kind eq "memory"} {
+            set top [expr {$latest - $memory_lead}]
+            set floor [expr {$top - $memory_window}]
+        } else {
+            set top $latest
+            set floor [expr {$latest - $clock_window}]
+        }
         set early [tcl::mathfunc::min {*}$arrivals]
         set late [tcl::mathfunc::max {*}$arrivals]
-        set delay [expr {min($floor - $early, $latest - $late)}]
+        set delay [expr {min($floor - $early, $top - $late)}]
         set count [expr {int(round($delay / $unit_delay))}]
         if {$count > 0} {
             insert_delay $pins $count
             incr added $count
-            set wanted [expr {$wanted + $delay}]
         }
     }
-    puts [format "FLOW balancing round %d: core_clk %.3f to %.3f ns in %d branches, %d buffers added at %.3f ns each" \
+    puts [format "FLOW balancing round %d: core_clk registers %.3f to %.3f ns in %d branches, %d buffers added at %.3f ns each" \
         $round $earliest $latest [llength $branches] $added $unit_delay]
     if {!$added} {
         break
     }
-        detailed_placement
+    detailed_placement
     estimate_parasitics -placement
 }
+set memory_arrivals [concat {*}[lmap branch [clock_branches core_clk] {
+    if {[lindex $branch 2] ne "memory"} continue
+    lindex $branch 1
+}]]
+puts [format "FLOW memory clock pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
 tee -file $reports/clock_trees.txt {report_clock_latency -include_internal_latency}
 tee -append -file $reports/clock_trees.txt {report_clock_skew -setup}
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_LIB)/flow.tcl
 
-flow::load groute
-read_guides $build/groute.guide
+flow::load hold_groute
+read_guides $build/hold_groute.guide
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -34,16 +34,18 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
-# An incremental route prints no congestion table. Without -allow_congestion
-# it stops on overflow, and it writes its report file only when congested.
+# An incremental route prints no congestion table, and writes its report file
+# only when congested. It returns 1 when the routes are clean.
 proc flow::route_incremental {label} {
     set report $::reports/global_route_congestion_$label.rpt
     file delete $report
-    global_route -end_incremental -congestion_report_file $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
     if {[file exists $report] && [file size $report] > 0} {
-        error "the incremental route after $label repair left congestion, see $report"
+        puts "FLOW incremental route after $label repair: congestion, see $report"
+        return 0
     }
     puts "FLOW incremental route after $label repair: no overflow"
+    return 1
 }
 
 # GLOBAL ROUTE
@@ -70,14 +72,30 @@ report_tns
 repair_design -slew_margin 5 -cap_margin 5
 global_route -start_incremental
 detailed_placement
-flow::route_incremental design
+if {![flow::route_incremental design]} {
+    error "the incremental route after design repair left congestion"
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
-flow::route_incremental timing
+
+# An incremental route of these changes stopped with GRT-0116 on one
+# placement. The nets are then routed again in full, which moved critical
+# nets and cost 0.66 ns of setup there, so setup is repaired once more.
+if {![flow::route_incremental timing]} {
+    tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
+    flow::check_overflow $reports/global_route_repaired.log
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    global_route -start_incremental
+    detailed_placement
+    if {![flow::route_incremental rerouted]} {
+        error "the incremental route after the second setup repair left congestion"
+    }
+}
 check_placement -verbose
 
 # ANTENNAS
