@@ -46,9 +46,23 @@ stands in [signoff/pending](signoff/pending). Figures below name the run in
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
-at twice the estimate, so the outline follows the measured area. The core power grid has
-Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs; the planned Metal5
-core straps are open. The views target has not been run on a routed database yet.
+at twice the estimate, so the outline follows the measured area. The views target has not been run on a routed database yet.
+
+## RTL freeze
+
+The RTL is frozen as of commit ca018ef. After freeze, an RTL change needs a reason from a report,
+a review or a failing test. The outline follows from the areas measured after the scan swap in
+run r11:
+
+| Item | Area |
+|---|---|
+| Standard cells (79,798 after the scan swap, before placement buffers) | 1.093 mm2 |
+| Macros (eight `RM_IHPSG13_1P_512x64_c2_bm_bist` at 784.48 x 191.34 um, two `RM_IHPSG13_2P_512x32_c2_bm_bist` at 685.49 x 219.77 um) | 1.502 mm2 |
+| L at 53% utilisation | 4.897 mm2 |
+
+The outline is a bounding box of 2,550 x 2,140 um with a notch of 800 x 700 um in its north-east
+corner (x 1,750 to 2,550 um, y 1,440 to 2,140 um), which gives 53.0% over the L. Placement
+buffers and tie cells take it to 54.8% at global placement.
 
 ## Tools
 
