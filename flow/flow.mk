@@ -48,7 +48,9 @@ INPUTS_cts := $(COMMON) $(BLOCK)/clock.tcl $(FLOW_SDC_func)
 INPUTS_hold := $(COMMON) $(FLOW_LIB)/hold.tcl $(FLOW_SDC_shift)
 INPUTS_groute := $(COMMON) $(FLOW_LIB)/global_route.tcl $(FLOW_SDC_func)
 INPUTS_hold_groute := $(COMMON) $(FLOW_LIB)/hold_groute.tcl $(FLOW_SDC_shift)
-INPUTS_final := $(COMMON) $(FLOW_LIB)/final.tcl
+INPUTS_route := $(COMMON) $(FLOW_LIB)/route.tcl
+INPUTS_eco_func := $(COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_SDC_func)
+INPUTS_final := $(COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/extract.tcl $(FLOW_SDC_shift)
 INPUTS_gds := $(FLOW_LIB)/stream_gds.py
 INPUTS_abstract := $(COMMON) $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/overlap_lef.py
 INPUTS_views := $(COMMON) $(FLOW_LIB)/views.tcl $(FLOW_SDC_func)
@@ -115,8 +117,17 @@ $(FLOW_BUILD)/groute.odb: $(FLOW_BUILD)/groute.hash $(FLOW_BUILD)/hold.odb
 $(FLOW_BUILD)/hold_groute.odb: $(FLOW_BUILD)/hold_groute.hash $(FLOW_BUILD)/groute.odb
 	$(call run_stage,hold_groute,$(OPENROAD) $(FLOW_LIB)/hold_groute.tcl)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/hold_groute.odb
-	$(call run_stage,final,$(OPENROAD) $(FLOW_LIB)/final.tcl)
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/hold_groute.odb
+	$(call run_stage,route,$(OPENROAD) $(FLOW_LIB)/route.tcl)
+
+# ECO ROUNDS
+# Repairs on extracted parasitics: design rules, setup and hold in func, then
+# hold in shift. Each round routes only the nets that it changed.
+$(FLOW_BUILD)/eco_func.odb: $(FLOW_BUILD)/eco_func.hash $(FLOW_BUILD)/route.odb
+	$(call run_stage,eco_func,FLOW_ECO_MODE=func FLOW_ECO_FROM=route FLOW_ECO_TO=eco_func $(OPENROAD) $(FLOW_LIB)/eco.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/eco_func.odb
+	$(call run_stage,final,FLOW_ECO_MODE=shift FLOW_ECO_FROM=eco_func FLOW_ECO_TO=final $(OPENROAD) $(FLOW_LIB)/eco.tcl)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash $(FLOW_BUILD)/final.odb
 	$(call run_stage,gds,$(PYTHON_EXE) $(FLOW_LIB)/stream_gds.py)
@@ -167,9 +178,9 @@ check-floorplan:
 	$(call check_floorplan,$(FLOORPLAN_INPUT),$(FLOORPLAN_STAGE))
 
 # TARGETS
-.PHONY: synth floorplan scan pdn place repair detail chains cts hold groute hold_groute final gds flow ci-flow clean-flow
+.PHONY: synth floorplan scan pdn place repair detail chains cts hold groute hold_groute route eco_func final gds flow ci-flow clean-flow
 synth: $(FLOW_BUILD)/synth.v
-floorplan scan pdn place repair detail chains cts hold groute hold_groute final: %: $(FLOW_BUILD)/%.odb
+floorplan scan pdn place repair detail chains cts hold groute hold_groute route eco_func final: %: $(FLOW_BUILD)/%.odb
 gds: $(FLOW_BUILD)/final.gds
 
 FLOW_REPORT_FILES := $(foreach stage,place detail cts final,$(foreach mode,func shift,$(FLOW_REPORTS)/timing_$(stage)_$(mode).txt))

@@ -36,6 +36,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one at each change of clock or clock edge, transparent while the next flop's clock is low"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[22]", "hwdata[23]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is read, and no writable register field holds bits 22, 23, 30 or 31 of the write data"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_lockup_*", "scan_out"]
+reason = "scan path only: a lockup latch feeds nothing but the next flop's scan input, which the scan enable deselects outside shift, and scan_out is read by the tester in shift alone; the chains are stitched by location, so their clock changes fall on other registers in each layout"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane_align.rd_gray", "g_lane[*].u_lane_rx.overflow", "g_lane[*].u_lane_rx.wr_gray", "u_reg_bridge.request_rd_bin[2]", "u_reg_bridge.request_rd_gray", "u_reg_bridge.request_wr_bin[2]", "u_reg_bridge.request_wr_gray", "u_reg_bridge.response_rd_bin[2]", "u_reg_bridge.response_rd_gray", "u_reg_bridge.response_wr_bin[2]", "u_reg_bridge.response_wr_gray"]

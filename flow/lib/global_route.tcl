@@ -34,13 +34,13 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
-# An incremental route prints no congestion table, and writes its report file
-# only when congested. It returns 1 when the routes are clean.
+# An incremental route prints no congestion table. With -allow_congestion it
+# warns (GRT-0115) where overflow remains. It returns 1 when the routes are clean.
 proc flow::route_incremental {label} {
     set report $::reports/global_route_congestion_$label.rpt
     file delete $report
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-    if {[file exists $report] && [file size $report] > 0} {
+    tee -variable log "global_route -end_incremental -allow_congestion -congestion_report_file $report"
+    if {[string match "*GRT-0115*" $log] || ([file exists $report] && [file size $report] > 0)} {
         puts "FLOW incremental route after $label repair: congestion, see $report"
         return 0
     }
@@ -70,31 +70,26 @@ report_worst_slack -min
 report_tns
 
 repair_design -slew_margin 5 -cap_margin 5
-global_route -start_incremental
-detailed_placement
-if {![flow::route_incremental design]} {
-    error "the incremental route after design repair left congestion"
-}
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.03
-global_route -start_incremental
 detailed_placement
 
-# An incremental route of these changes stopped with GRT-0116 on one
-# placement. The nets are then routed again in full, which moved critical
-# nets and cost 0.66 ns of setup there, so setup is repaired once more.
-if {![flow::route_incremental timing]} {
-    tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
-    flow::check_overflow $reports/global_route_repaired.log
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    global_route -start_incremental
-    detailed_placement
-    if {![flow::route_incremental rerouted]} {
-        error "the incremental route after the second setup repair left congestion"
-    }
+# The repaired nets are routed again in full: incremental routes of these
+# changes left overflow (GRT-0115, GRT-0116) on two placements. A full route
+# moves some critical nets, which cost 0.66 ns of setup on one, so setup is
+# repaired once more and only those changes are routed incrementally.
+tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
+flow::check_overflow $reports/global_route_repaired.log
+estimate_parasitics -global_routing
+puts "FLOW after the first repair at global route"
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+if {![flow::route_incremental setup]} {
+    tee -file $reports/global_route_final.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_final.rpt"
+    flow::check_overflow $reports/global_route_final.log
 }
 check_placement -verbose
 

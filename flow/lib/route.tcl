@@ -30,16 +30,13 @@ check_antennas -report_file $reports/antennas.txt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
-# FINAL VIEWS
-# The database and the DEF are written before any extraction, which drops the router's patches.
+# ROUTED DATABASE
 global_connect
 flow::check_supplies
-flow::report_cells final
-flow::save final
-write_def $build/final.def
-write_verilog $build/final.v
+flow::report_cells route
+flow::save route
 
-set file [open $build/final.lefs w]
+set file [open $build/route.lefs w]
 puts $file $tech_lef
 puts $file $cell_lef
 foreach master $macro_masters {
