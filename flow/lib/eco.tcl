@@ -109,7 +109,7 @@ if {![string is integer -strict $nets]} {
 }
 puts "FLOW antennas after the $mode ECO: $nets nets"
 if {$nets} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement -verbose
     detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
 }

@@ -77,8 +77,9 @@ detailed_placement
 # The repaired nets are routed again in full: incremental routes of these
 # changes left overflow (GRT-0115, GRT-0116) on two placements. A full route
 # moves some critical nets, which cost 0.66 ns of setup on one, so setup is
-# repaired once more and only those changes are routed incrementally.
-tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
+# repaired once more and only those changes are routed incrementally. After
+# 50 rounds one such route still left one Metal3 track over, so these take 100.
+tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
 flow::check_overflow $reports/global_route_repaired.log
 estimate_parasitics -global_routing
 puts "FLOW after the first repair at global route"
@@ -88,7 +89,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 if {![flow::route_incremental setup]} {
-    tee -file $reports/global_route_final.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion_final.rpt"
+    tee -file $reports/global_route_final.log "global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $reports/global_route_congestion_final.rpt"
     flow::check_overflow $reports/global_route_final.log
 }
 check_placement -verbose

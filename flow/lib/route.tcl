@@ -19,7 +19,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$nets} {
         break
     }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement -verbose
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
