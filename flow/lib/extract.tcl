@@ -17,16 +17,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 
 # RC CORNERS
-# The rules give nominal wires. The slow corner takes them 12% higher and the
-# fast one 12% lower: at nominal RC a 0.33 pF fft_engine net read 0.29 pF and
-# the worst setup slack 0.7 ns better than the maximum-RC timing of sign-off.
-set rc_factor(slow) 1.12
-set rc_factor(fast) 0.88
+# The rules give nominal wires. The slow corner takes their capacitance 12%
+# higher and the fast one 12% lower, as sign-off's maximum and minimum RC do.
+# At nominal RC an fft_engine net of 0.33 pF read 0.29 pF and the worst setup
+# slack 0.7 ns better.
+set cap_factor(slow) 1.12
+set cap_factor(fast) 0.88
 set applied 1.0
 foreach corner $corners {
-    set step [expr {$rc_factor($corner) / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $rc_factor($corner)
+    set step [expr {$cap_factor($corner) / $applied}]
+    adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
+    set applied $cap_factor($corner)
     write_spef $build/reports/${stage}_$corner.spef
 }
 puts "FLOW extracted $stage at [join $corners {, }]"
