@@ -118,6 +118,46 @@ estimate in tracks, area is standard cells in mm2.
      - DRC clean, 1 short
      - 1.26 after the trees
      - `r10_route.rst`_
+   * - r11
+     - 14983ab
+     - routed with repair at global route, antenna rounds
+     - -1.222 (extracted)
+     - see record
+     - -0.046 (fast)
+     - 0
+     - not run
+     - 1.27 after global route
+     - `r11_repair_eco.rst`_
+   * - r11e
+     - dba8220
+     - r11 after the func and shift ECO rounds, GDS, whole sign-off run
+     - -0.025 (extracted)
+     - -0.025
+     - met
+     - 0
+     - see record
+     - 1.27 after global route
+     - `r11_repair_eco.rst`_
+   * - r12
+     - a57b993
+     - bench CPU time, sign-off ``bench``, ``coverage`` and ``mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r12_bench_seconds.rst`_
+   * - r13
+     - 0fb1fbf, dba8220
+     - memory clock window and core Metal5 straps, global route stopped on overflow
+     - -2.45 before repair
+     - -107.08 before repair
+     - -0.60 before repair
+     - 1 after repair (50 and 100 rounds)
+     - not run
+     - n/a
+     - `r11_repair_eco.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -127,3 +167,5 @@ estimate in tracks, area is standard cells in mm2.
 .. _r07_clock_trees.rst: r07_clock_trees.rst
 .. _r08_r09_global_route.rst: r08_r09_global_route.rst
 .. _r10_route.rst: r10_route.rst
+.. _r11_repair_eco.rst: r11_repair_eco.rst
+.. _r12_bench_seconds.rst: r12_bench_seconds.rst
