@@ -67,6 +67,26 @@ one antenna round.
      - 150 pins
      - 109 pins
 
+Whole sign-off run on r11e
+--------------------------
+
+``signoff run signoff/grenadine_ftr.toml -D flow=build/r11e -j 6 --record``
+passed lock, design, size, bench, coverage, mutants, placement, grid, macros,
+corners, constrained, sdc, drc and goals outright. gatesim, equiv, rtl,
+structure, crossings, routing, antenna, power, ir, lvs, parasitics, clocks and
+exceptions failed only on their pending rows, under which nothing failed any
+more; those rows are removed. slack and electrical stayed open (table above).
+The run took 73 minutes on six cores, and drc finished last. Its figures are in
+``runs/signoff.csv``: power 41.0 mW from the workload, static drop 4.9 mV
+(0.41%) on VDD and 1.2 mV on VSS, wire length 5.07 m, 34.5 s of bench CPU.
+Mutants: 26 of 30 and 17 of 20 caught, with the same seven survivors as
+in r10.
+
+The project's own checks on r11e: scan shift through all eight chains,
+four-state check, Gray buses (worst 0.506 ns, spread 0.062 ns), GDS check
+(no TopMetal2, nothing in the notch) and bench figures pass. The clock-tree
+script fails on the core tree's skew (below).
+
 What is left
 ------------
 

@@ -7,18 +7,21 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Routed layout of run r10](runs/layout.png)
+![Routed layout of run r11e](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
 `signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
-eight scan chains starting on `core_clk`, balanced clock trees, a hold stage for `shift`, global
-route without overflow and detailed route without violations (run r10). A whole `signoff` run on
-that layout passed DRC, placement, grid, macros, corners, constrained and sdc, and found one short
-(a scan output pin on a strap's via stack, also the one LVS miss), setup -2.47 ns and hold
--0.71 ns, antenna, slew and capacitance misses, and a final netlist that Yosys could not read;
-the last two causes are fixed in the scripts and wait for the next full run. Every open item
-stands in [signoff/pending](signoff/pending). Figures below name the run in
-[runs/](runs/README.rst) that gave them.
+eight scan chains starting on `core_clk`, balanced clock trees, repair and a `shift` hold stage on
+the global routes, detailed route with antenna rounds, and two ECO rounds on extracted parasitics.
+A whole `signoff` run on the layout of record (r11e) passed every layout, logic and function check
+(routing, LVS, DRC, antennas, grid, power and IR drop, gatesim, equivalence, RTL match, structure,
+crossings) and hold in both modes. It missed setup by 0.025 ns on one endpoint and slew and
+capacitance limits on 47 and 109 pins, all at the slow corner. The core clock's skew is 1.04 ns
+against 0.8 ns by the project's own script. r11e was built by the flow of commit 14983ab to
+detailed routing and the ECO rounds of commit dba8220. The later changes of the flow (a clock window
+for the memories, core Metal5 straps, a second `shift` hold stage, a full route after repair) have
+not yet produced a routed layout. Every open item stands in [signoff/pending](signoff/pending).
+Figures below name the run in [runs/](runs/README.rst) that gave them.
 
 ## Targets and results
 
@@ -27,22 +30,24 @@ stands in [signoff/pending](signoff/pending). Figures below name the run in
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -2.47 ns, 404 of 15,522 endpoints (extracted, whole run) | r10 |
-| Hold, slow and fast corners, 50 ps | no negative slack | -0.71 ns at every corner and in shift, 91 endpoints (extracted, whole run) | r10 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.63 ns and 0.09 ns worst lane, 0.01 ns across the inverter (routed, own script) | r10 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 3.10 ns and 1.51 ns on the routed layout (own script); 1.90 to 2.46 ns after balancing with placement parasitics | r10 |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.62 ns and 0.02 ns (routed, own script) | r10 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.538 ns worst, 0.078 ns spread (12 buses, routed layout) | r10, own script |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; `signoff --early` passes sdc and constrained | r06 |
-| Starting utilisation | 53% | 55.0% of the L, 49.3% of the box | r10 floorplan check |
-| Static IR drop per rail | 3% | not run (core Metal5 straps missing) | |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.025 ns, 1 of 15,522 endpoints (extracted, whole run) | r11e |
+| Hold, slow and fast corners, 50 ps | no negative slack | met in func and shift at every corner (extracted, whole run) | r11e |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.28 ns worst lane (routed, own script) | r11e |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.74 ns and 1.04 ns (routed, own script) | r11e |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.58 ns and 0.13 ns (routed, own script) | r11e |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.506 ns worst, 0.062 ns spread (12 buses, routed layout) | r11e, own script |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r11e |
+| Slew, capacitance and fanout | Liberty's limits | 47 slew and 109 capacitance misses at the slow corner, fanout met | r11e |
+| Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
+| Static IR drop per rail | 3% | 0.41% on VDD (4.9 mV), 0.10% on VSS, at 41.0 mW from the workload | r11e |
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
-| Coverage, lines and branches | 90% | 98.2% and 97.7% | r04 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r05 |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, 1 short (scan_out[5] pin on a strap via stack) | r10 |
-| Antennas | none | 54 nets (worst ratio 352, limit 200) | r10 |
-| DRC | clean, no waiver | clean (kit deck; density not checked) | r10 |
-| LVS | clean | one short (scan_out[5] with VSS), else matched | r10 |
+| Coverage, lines and branches | 90% | 98.3% and 97.6% | r11e |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r11e |
+| Bench CPU time, eleven runs together | 40 s | 34.5 s | r11e |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r11e |
+| Antennas | none | none | r11e |
+| DRC | clean, no waiver | clean (kit deck; density not checked) | r11e |
+| LVS | clean | matched | r11e |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
