@@ -158,6 +158,16 @@ estimate in tracks, area is standard cells in mm2.
      - not run
      - n/a
      - `r11_repair_eco.rst`_
+   * - r14
+     - this commit's grid on dba8220
+     - r13 with the core Metal5 straps out of the lane channels, global route
+     - -0.00 (global route)
+     - -0.00
+     - -0.83 (global route, scan enable free)
+     - 0
+     - not run
+     - 1.27 after global route
+     - `r11_repair_eco.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

@@ -108,5 +108,9 @@ What is left
   rounds, and with 100 rounds (commit dba8220) one Metal5 track stayed over
   (capacity 27, usage 28) at the mouth of the west lane 0 channel (x 806 to
   814 um, y 648 to 655 um), where the new core Metal5 straps take tracks from
-  the nets that leave the channel. Straps that stop short of the channel
-  mouths are the next change.
+  the nets that leave the channel.
+* r14 is r13 with the core Metal5 straps at a 128.52 um pitch from 35.91 um,
+  which keeps them out of both channel bands. Its global route had no
+  overflow after repair, with setup at -0.00 ns and hold at -0.83 ns on the
+  router's parasitics in func (the scan enable freed, so scan paths count).
+  It was still routing when this record was written.

@@ -17,13 +17,15 @@ flow::check_supplies
 # The TopMetal1 straps are the block's supply pins, which the chip's TopMetal2
 # crosses. Metal1 and Metal5 both run horizontally, so the rails reach
 # TopMetal1 through via stacks and the Metal5 straps join it at every crossing.
-# Each Metal5 strap lies midway between two rails, 16 rows apart from 8.5 rows
+# Each Metal5 strap lies midway between two rails, 34 rows apart from 9.5 rows
 # up: pdngen drops the via stack of any rail that a strap covers, even on the
-# same net, and that rail is then left floating (PDN-0179). The straps take
-# about 9% of the Metal5 tracks.
+# same net, and that rail is then left floating (PDN-0179). This pitch and
+# offset keep every strap out of the lane channels between the capture
+# memories, where a strap at 60.48 um left one Metal5 track of overflow at a
+# channel mouth.
 set core_m5_width 2.0
-set core_m5_pitch 60.48
-set core_m5_offset 32.13
+set core_m5_pitch 128.52
+set core_m5_offset 35.91
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $pdn_followpin_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $core_m5_width -pitch $core_m5_pitch -offset $core_m5_offset
