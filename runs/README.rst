@@ -159,7 +159,7 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - `r11_repair_eco.rst`_
    * - r14
-     - this commit's grid on dba8220
+     - 478a2ce (grid)
      - r13 with the core Metal5 straps out of the lane channels, global route
      - -0.00 (global route)
      - -0.00
