@@ -36,7 +36,7 @@ YOSYS := yosys -q
 # A stage reruns when the content of its inputs changes, never for a new date,
 # because a fresh checkout dates every file anew while build/ is kept.
 COMMON := $(FLOW_LIB)/flow.tcl $(FLOW_SETUP)
-INPUTS_synth := $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_ABC_SCRIPT) $(FLOW_SETUP)
+INPUTS_synth := $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/synth_map.tcl $(FLOW_ABC_SCRIPT) $(FLOW_SETUP)
 INPUTS_floorplan := $(COMMON) $(BLOCK)/floorplan.tcl
 INPUTS_scan := $(COMMON) $(FLOW_LIB)/scan.tcl
 INPUTS_pdn := $(COMMON) $(BLOCK)/pdn.tcl
@@ -82,7 +82,8 @@ endef
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL, write $(DESIGN_JSON) or give RTL_LIST"; exit 1; }
-	$(call run_stage,synth,$(YOSYS) -l $(FLOW_LOGS)/synth.yosys.log -c $(FLOW_LIB)/synth.tcl)
+	$(call run_stage,synth,$(YOSYS) -l $(FLOW_LOGS)/synth.yosys.log -c $(FLOW_LIB)/synth.tcl \
+	    && $(YOSYS) -l $(FLOW_LOGS)/synth_map.yosys.log -c $(FLOW_LIB)/synth_map.tcl)
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash $(FLOW_BUILD)/synth.v
 	$(call run_stage,floorplan,$(OPENROAD) $(BLOCK)/floorplan.tcl)
