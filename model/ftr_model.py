@@ -387,6 +387,7 @@ class Block:
             h_im = self.comb_im[lane, :tone_count].copy()
 
             if load[lane]:
+                alignment = None
                 theta = None
                 q = 0
                 rot = [hn[0], hn[1]]
@@ -394,6 +395,7 @@ class Block:
                 d_re = int(np.sum(hn[0][0] * h_re + hn[0][1] * h_im))
                 d_im = int(np.sum(hn[0][1] * h_re - hn[0][0] * h_im))
                 assert -(1 << 41) <= d_re < (1 << 41) and -(1 << 41) <= d_im < (1 << 41)
+                alignment = (d_re, d_im)
                 theta = cordic_angle(d_re, d_im)
                 q = phase_index(theta) if self.rotation else 0
                 rot = [rotate(*hn[0], q), rotate(*hn[1], q)]
@@ -415,7 +417,7 @@ class Block:
             self.written[lane, :tone_count] = True
             if load[lane]:
                 self.load_pending[lane] = False
-            trace["lanes"][lane] = {"hn": hn, "theta": theta, "q": q}
+            trace["lanes"][lane] = {"hn": hn, "alignment": alignment, "theta": theta, "q": q}
         assert -(1 << 43) <= corr_re < (1 << 43) and -(1 << 43) <= corr_im < (1 << 43)
 
         # IFFT AND DELAY PROFILE
