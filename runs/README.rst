@@ -168,6 +168,16 @@ estimate in tracks, area is standard cells in mm2.
      - not run
      - 1.27 after global route
      - `r11_repair_eco.rst`_
+   * - r15
+     - c676a98, 6e3212f
+     - sign-off ``bench``, ``coverage`` and ``mutants`` after the r11e survivor tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r15_mutant_survivors.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -179,3 +189,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r10_route.rst: r10_route.rst
 .. _r11_repair_eco.rst: r11_repair_eco.rst
 .. _r12_bench_seconds.rst: r12_bench_seconds.rst
+.. _r15_mutant_survivors.rst: r15_mutant_survivors.rst

@@ -41,9 +41,9 @@ Figures below name the run in [runs/](runs/README.rst) that gave them.
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
 | Static IR drop per rail | 3% | 0.41% on VDD (4.9 mV), 0.10% on VSS, at 41.0 mW from the workload | r11e |
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
-| Coverage, lines and branches | 90% | 98.3% and 97.6% | r11e |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 17 | r11e |
-| Bench CPU time, eleven runs together | 40 s | 34.5 s | r11e |
+| Coverage, lines and branches | 90% | 98.6% and 97.9% | r15 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r15 |
+| Bench CPU time, eleven runs together | 40 s | 27.3 s | r15 |
 | Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r11e |
 | Antennas | none | none | r11e |
 | DRC | clean, no waiver | clean (kit deck; density not checked) | r11e |
