@@ -1,9 +1,8 @@
 source $::env(FLOW_LIB)/flow.tcl
 
 # The router keeps its result despite overflow, so that the congestion table is
-# written, and the stage then stops on any overflow, since detailed routing
-# would not converge.
-proc flow::check_overflow {log_file} {
+# written, and the overflow is then read from it.
+proc flow::read_overflow {log_file} {
     set file [open $log_file]
     set log [read $file]
     close $file
@@ -16,8 +15,27 @@ proc flow::check_overflow {log_file} {
     if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $table -> overflow]} {
         error "no total line in the congestion report of $log_file"
     }
+    return $overflow
+}
+
+# A full route must end without overflow, since detailed routing would not
+# converge. Where overflow remains, Metal3 gives up half of its reserve and the
+# route runs again. On one placement 19 tracks stayed over after 50 rounds,
+# all on horizontal layers at the mouth of the west lane 0 channel.
+proc flow::route_full {label rounds} {
+    set log_file $::reports/global_route_$label.log
+    tee -file $log_file "global_route -allow_congestion -congestion_iterations $rounds -verbose -congestion_report_file $::reports/global_route_congestion_$label.rpt"
+    set overflow [flow::read_overflow $log_file]
+    if {$overflow > 0 && $::metal3_adjustment > 0.1} {
+        puts "FLOW global route $label: overflow of $overflow, Metal3 adjustment lowered to 0.1"
+        set ::metal3_adjustment 0.1
+        set_global_routing_layer_adjustment Metal3 $::metal3_adjustment
+        set log_file $::reports/global_route_${label}_metal3.log
+        tee -file $log_file "global_route -allow_congestion -congestion_iterations $rounds -verbose -congestion_report_file $::reports/global_route_congestion_${label}_metal3.rpt"
+        set overflow [flow::read_overflow $log_file]
+    }
     if {$overflow > 0} {
-        error "global route leaves an overflow of $overflow"
+        error "global route $label leaves an overflow of $overflow"
     }
 }
 
@@ -31,7 +49,8 @@ flow::load hold
 # overflow after 50 rounds on the same placement.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.2
+set metal3_adjustment 0.2
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
 
 # An incremental route prints no congestion table. With -allow_congestion it
@@ -49,8 +68,7 @@ proc flow::route_incremental {label} {
 }
 
 # GLOBAL ROUTE
-tee -file $reports/global_route.log "global_route -allow_congestion -congestion_iterations 50 -verbose -congestion_report_file $reports/global_route_congestion.rpt"
-flow::check_overflow $reports/global_route.log
+flow::route_full first 50
 
 # REPAIR AT GLOBAL ROUTE
 # Placement estimates missed the detours round the memories: on the routed r10
@@ -79,8 +97,7 @@ detailed_placement
 # moves some critical nets, which cost 0.66 ns of setup on one, so setup is
 # repaired once more and only those changes are routed incrementally. After
 # 50 rounds one such route still left one Metal3 track over, so these take 100.
-tee -file $reports/global_route_repaired.log "global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $reports/global_route_congestion_repaired.rpt"
-flow::check_overflow $reports/global_route_repaired.log
+flow::route_full repaired 100
 estimate_parasitics -global_routing
 puts "FLOW after the first repair at global route"
 report_worst_slack -max
@@ -89,8 +106,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 if {![flow::route_incremental setup]} {
-    tee -file $reports/global_route_final.log "global_route -allow_congestion -congestion_iterations 100 -verbose -congestion_report_file $reports/global_route_congestion_final.rpt"
-    flow::check_overflow $reports/global_route_final.log
+    flow::route_full final 100
 }
 check_placement -verbose
 
