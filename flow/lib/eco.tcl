@@ -46,8 +46,99 @@ foreach net [$block getNets] {
     }
 }
 
+# DRIVER BUFFERS
+# On a routed layout repair_design has no parasitics for the nets that it
+# would change (EST-0027), so it leaves long nets over their slew and
+# capacitance limits. Each such net at a corner gets a buffer beside its
+# driver instead, or a larger buffer where the driver is one. A net keeps its
+# extracted wire until it is routed again, so each net is treated once.
+set strengthened {}
+proc eco_strengthen_drivers {corner prefix} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+    tee -variable report -quiet "report_check_types -max_slew -max_capacitance -violators -corner $corner"
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed violation line: $line"
+        }
+    }
+    set by_name {}
+    foreach inst [$block getInsts] {
+        dict set by_name [flow::plain_name $inst] $inst
+    }
+    set nets {}
+    foreach {key pin} $pins {
+        lassign $pin inst_name pin_name
+        if {![dict exists $by_name $inst_name]} {
+            error "violating pin $key names no instance"
+        }
+        set iterm [[dict get $by_name $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![dict exists $::strengthened [$net getName]]} {
+            dict set nets [$net getName] $net
+            dict set ::strengthened [$net getName] 1
+        }
+    }
+    set resized 0
+    set inserted 0
+    set skipped 0
+    foreach {name net} $nets {
+        set driver ""
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$driver eq "" || $clock} {
+            puts "FLOW driver buffers: $name skipped (clock net or port driver)"
+            incr skipped
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+            set bigger [expr {$size >= 8 ? 16 : 8}]
+            if {$size < 16} {
+                replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$bigger
+                incr resized
+                continue
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            puts "FLOW driver buffers: $name skipped (port on the net)"
+            incr skipped
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$inserted"]
+        set output_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output_net
+        lassign [$driver getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr inserted
+    }
+    puts "FLOW driver buffers at $corner: [dict size $pins] pins over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+}
+
 # REPAIR
 global_route -start_incremental
+foreach corner $corners {
+    eco_strengthen_drivers $corner ${to}_driver_$corner
+}
 if {$mode eq "func"} {
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
