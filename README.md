@@ -88,7 +88,9 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLO
 | `make bench` | `signoff run --only lock,design,bench` |
 
 The build folder is `build/`. Each flow stage saves a database and runs again only when the
-content of its inputs changes.
+content of its inputs changes. Synthesis maps the generic netlist in a second Yosys session, read
+from RTLIL, because mapping in the elaborating session named the cells differently from run to run
+and so moved the placement. Two runs in different folders then gave the same netlist.
 
 ## Layout of the repository
 
