@@ -116,16 +116,17 @@ proc eco_strengthen_drivers {corner prefix} {
             incr skipped
             continue
         }
+        # The driver moves to a new net and the buffer takes the old one, whose
+        # extracted wire still runs from the same place to the same loads. The
+        # other way round, the driver's short stub kept the long wire's delay
+        # until the next extraction, and hold repair trusted it: a scan path
+        # into read_issued then missed hold by 0.25 ns at the fast corner.
         set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$inserted"]
-        set output_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-                $iterm disconnect
-                $iterm connect $output_net
-            }
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output_net
+        set driver_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
+        $driver disconnect
+        $driver connect $driver_net
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm X] connect $net
         lassign [$driver getAvgXY] found x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
