@@ -123,6 +123,9 @@ proc eco_strengthen_drivers {corner prefix} {
         # into read_issued then missed hold by 0.25 ns at the fast corner.
         set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$inserted"]
         set driver_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
+        if {$buffer eq "NULL" || $driver_net eq "NULL"} {
+            error "the name ${prefix}_$inserted is taken"
+        }
         $driver disconnect
         $driver connect $driver_net
         [$buffer findITerm A] connect $driver_net
