@@ -159,15 +159,15 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - `r11_repair_eco.rst`_
    * - r14
-     - 478a2ce (grid)
-     - r13 with the core Metal5 straps out of the lane channels, global route
+     - 478a2ce (grid), 3c0532c
+     - r13 with the core Metal5 straps out of the lane channels; global route clean, detailed route stopped at 51 violations after guide-tile passes of 20 to 40 minutes
      - -0.00 (global route)
      - -0.00
      - -0.83 (global route, scan enable free)
      - 0
-     - not run
+     - 51 (stopped)
      - 1.27 after global route
-     - `r11_repair_eco.rst`_
+     - `r16_clean_run.rst`_
    * - r15
      - c676a98, 6e3212f
      - sign-off ``bench``, ``coverage`` and ``mutants`` after the r11e survivor tests
@@ -178,6 +178,36 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - n/a
      - `r15_mutant_survivors.rst`_
+   * - r16
+     - 9c076f2, 967a551 (global route), a1a0a25 (ECO)
+     - clean checkout with ``make signoff``: repeatable synthesis, global-route retry, detailed route clean, ECO rounds
+     - -0.04 (global route)
+     - -0.16
+     - -0.15 (shift, global route)
+     - 19, then 0 with Metal3 at 0.1
+     - 0 (router)
+     - 1.28 after global route
+     - `r16_clean_run.rst`_
+   * - r17
+     - 830cc73 (ECO), r11 layout
+     - r11e through func and shift ECO rounds with driver buffers, GDS, whole sign-off run
+     - met (extracted)
+     - 0
+     - -0.250 (fast, one scan path)
+     - 0
+     - clean (kit deck)
+     - 1.27 after global route
+     - `r17_driver_buffers.rst`_
+   * - r17b
+     - a1a0a25 (ECO)
+     - r17 through a third ECO round (shift), sign-off timing, electrical, routing, antenna and clocks
+     - met (extracted)
+     - 0
+     - -0.013 (fast, same path)
+     - 0
+     - not run
+     - 1.27 after global route
+     - `r17_driver_buffers.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -190,3 +220,5 @@ estimate in tracks, area is standard cells in mm2.
 .. _r11_repair_eco.rst: r11_repair_eco.rst
 .. _r12_bench_seconds.rst: r12_bench_seconds.rst
 .. _r15_mutant_survivors.rst: r15_mutant_survivors.rst
+.. _r16_clean_run.rst: r16_clean_run.rst
+.. _r17_driver_buffers.rst: r17_driver_buffers.rst

@@ -7,21 +7,23 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Routed layout of run r11e](runs/layout.png)
+![Routed layout of run r17](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
 `signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
 eight scan chains starting on `core_clk`, balanced clock trees, repair and a `shift` hold stage on
-the global routes, detailed route with antenna rounds, and two ECO rounds on extracted parasitics.
-A whole `signoff` run on the layout of record (r11e) passed every layout, logic and function check
-(routing, LVS, DRC, antennas, grid, power and IR drop, gatesim, equivalence, RTL match, structure,
-crossings) and hold in both modes. It missed setup by 0.025 ns on one endpoint and slew and
-capacitance limits on 47 and 109 pins, all at the slow corner. The core clock's skew is 1.04 ns
-against 0.8 ns by the project's own script. r11e was built by the flow of commit 14983ab to
-detailed routing and the ECO rounds of commit dba8220. The later changes of the flow (a clock window
-for the memories, core Metal5 straps, a second `shift` hold stage, a full route after repair) have
-not yet produced a routed layout. Every open item stands in [signoff/pending](signoff/pending).
-Figures below name the run in [runs/](runs/README.rst) that gave them.
+the global routes, detailed route with antenna rounds, and two ECO rounds on extracted parasitics
+that buffer long nets at their drivers and repair timing. A whole `signoff` run on the layout of
+record (r17) passed every layout, logic and function check (routing, LVS, DRC, antennas, grid,
+power and IR drop, gatesim, equivalence, RTL match, structure, crossings) and setup in both modes
+at every corner. It missed hold by 0.250 ns on one scan path at the fast corner and the
+capacitance limit of one memory output pin by 1.2 fF. The core clock's skew is 1.08 ns against
+0.8 ns by the project's own script. r17 is the routed r11 layout (flow of commit 14983ab) taken
+through the ECO rounds of commit 830cc73. The current flow (memory clock window, core Metal5
+straps, global-route retry, repeatable synthesis) has routed a layout from a clean checkout (r16),
+which has not yet had a whole sign-off run. Every open item stands in
+[signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
+gave them.
 
 ## Targets and results
 
@@ -30,24 +32,24 @@ Figures below name the run in [runs/](runs/README.rst) that gave them.
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.025 ns, 1 of 15,522 endpoints (extracted, whole run) | r11e |
-| Hold, slow and fast corners, 50 ps | no negative slack | met in func and shift at every corner (extracted, whole run) | r11e |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.28 ns worst lane (routed, own script) | r11e |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.74 ns and 1.04 ns (routed, own script) | r11e |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.58 ns and 0.13 ns (routed, own script) | r11e |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.506 ns worst, 0.062 ns spread (12 buses, routed layout) | r11e, own script |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r11e |
-| Slew, capacitance and fanout | Liberty's limits | 47 slew and 109 capacitance misses at the slow corner, fanout met | r11e |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in func and shift (extracted, whole run) | r17 |
+| Hold, slow and fast corners, 50 ps | no negative slack | -0.250 ns fast and -0.162 ns typical on one scan path, met elsewhere (whole run); -0.013 ns after a third ECO round | r17, r17b |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.28 ns worst lane (routed, own script) | r17 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.78 ns and 1.08 ns (routed, own script) | r17 |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.59 ns and 0.13 ns (routed, own script) | r17 |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.506 ns worst, 0.062 ns spread (12 buses, routed layout) | r17, own script |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r17 |
+| Slew, capacitance and fanout | Liberty's limits | 1 capacitance miss (memory `A_DOUT[12]`, 65.2 fF against 64 fF), slew and fanout met | r17 |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
-| Static IR drop per rail | 3% | 0.41% on VDD (4.9 mV), 0.10% on VSS, at 41.0 mW from the workload | r11e |
+| Static IR drop per rail | 3% | 0.40% on VDD (4.8 mV), 0.10% on VSS, at 41.0 mW from the workload | r17 |
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
 | Coverage, lines and branches | 90% | 98.6% and 97.9% | r15 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r15 |
 | Bench CPU time, eleven runs together | 40 s | 27.3 s | r15 |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r11e |
-| Antennas | none | none | r11e |
-| DRC | clean, no waiver | clean (kit deck; density not checked) | r11e |
-| LVS | clean | matched | r11e |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r17 |
+| Antennas | none | none | r17 |
+| DRC | clean, no waiver | clean (kit deck; density not checked) | r17 |
+| LVS | clean | matched | r17 |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
