@@ -71,7 +71,10 @@ database read setup -1.30 ns (TNS -21.02 ns) and hold -0.54 ns in func before
 the ECO rounds, against the -1.22 ns that sign-off read on r11. The func round, with the
 driver buffers of commit cbfc1cd, found 263 pins over their limits at the slow
 corner and treated 177 nets (148 buffers, 29 resized drivers), changing 253
-cells and routing 518 nets again.
+cells and routing 518 nets again. Its detailed route converged slowly, from
+8,567 violations after the first pass to 657 after the fifth and 177 after
+the ninth, at 7 to 10 minutes a pass. r17's func round, with 279 nets, went
+from 4,171 to none in five passes.
 
 Not recorded here: the end of the ECO rounds, the GDS and a whole sign-off
 run of r16, which had not finished when this record was written. Until then
