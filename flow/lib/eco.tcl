@@ -52,17 +52,55 @@ foreach net [$block getNets] {
 # capacitance limits. Each such net at a corner gets a buffer beside its
 # driver instead, or a larger buffer where the driver is one. A net keeps its
 # extracted wire until it is routed again, so each net is treated once.
+# A pin within the margin of its limit is treated too: sign-off's extraction
+# read a memory output pin at 65.2 fF that this one had under its 64 fF limit,
+# 1.9% apart (r17).
+set limit_margin 0.05
 set strengthened {}
 proc eco_strengthen_drivers {corner prefix} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-    tee -variable report -quiet "report_check_types -max_slew -max_capacitance -violators -corner $corner"
+    tee -variable report -quiet "report_check_types -max_slew -max_capacitance -max_count 100000 -no_line_splits -corner $corner"
     set pins {}
-    foreach line [split $report \n] {
-        if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-            dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
-        } elseif {[regexp {VIOLATED} $line]} {
-            error "unparsed violation line: $line"
+    set ports {}
+    set checked 0
+    # Each list runs from the worst pin down; one whose last pin is still
+    # within the margin was cut short, and the pins after it are unknown.
+    set last_within 0
+    foreach line [split "$report\n" \n] {
+        if {[regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> inst_name pin_name limit value]} {
+            incr checked
+            set last_within [expr {$value >= $limit * (1.0 - $::limit_margin)}]
+            if {$last_within} {
+                dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
+            }
+        } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> port_name limit value]} {
+            incr checked
+            set last_within [expr {$value >= $limit * (1.0 - $::limit_margin)}]
+            if {$last_within} {
+                lappend ports $port_name
+            }
+        } elseif {[regexp {VIOLATED|MET} $line]} {
+            error "unparsed limit check line: $line"
+        } elseif {$last_within} {
+            error "the limit checks at $corner end within the margin: raise -max_count"
+        }
+    }
+    if {!$checked} {
+        error "report_check_types listed no slew or capacitance check at $corner"
+    }
+    # A port's own check is on the net of its driver, which is treated as a pin.
+    foreach port_name $ports {
+        set bterm [$block findBTerm $port_name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "port $port_name in the limit checks is not in the block"
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                dict set pins "[flow::plain_name $inst]/[[$iterm getMTerm] getName]" \
+                    [list [flow::plain_name $inst] [[$iterm getMTerm] getName]]
+            }
         }
     }
     set by_name {}
@@ -135,7 +173,7 @@ proc eco_strengthen_drivers {corner prefix} {
         $buffer setPlacementStatus PLACED
         incr inserted
     }
-    puts "FLOW driver buffers at $corner: [dict size $pins] pins over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+    puts "FLOW driver buffers at $corner: $checked pins checked, [dict size $pins] within [expr {100 * $::limit_margin}]% of their limits or over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
 }
 
 # REPAIR
@@ -147,7 +185,9 @@ if {$mode eq "func"} {
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.02
+# Sign-off read a hold path 0.033 ns worse than this extraction after a round
+# with a margin of 0.02 ns (r17b), so hold is repaired to 0.05 ns.
+repair_timing -hold -hold_margin 0.05
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so only new and resized cells move.
@@ -197,7 +237,7 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 -verbose 1
 set nets [check_antennas]
 if {![string is integer -strict $nets]} {
     error "check_antennas returned no count: $nets"
@@ -206,7 +246,7 @@ puts "FLOW antennas after the $mode ECO: $nets nets"
 if {$nets} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement -verbose
-    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 -verbose 1
 }
 check_antennas -report_file $reports/antennas_$to.txt
 
