@@ -54,41 +54,85 @@ foreach net [$block getNets] {
 # extracted wire until it is routed again, so each net is treated once.
 # A pin within the margin of its limit is treated too: sign-off's extraction
 # read a memory output pin at 65.2 fF that this one had under its 64 fF limit,
-# 1.9% apart (r17).
+# 1.9% apart (r17). A list of every pin took 23 minutes, so the design's slew
+# limit is lowered by the margin for a list of violators, and the nets on the
+# memories' pins, whose own limits are tighter, are listed net by net.
+# Capacitance away from the memories is checked against the plain limits.
 set limit_margin 0.05
 set strengthened {}
+
+# Rows of report_check_types: instance pins and ports, with their limit and value.
+proc eco_limit_rows {report} {
+    set rows {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> inst_name pin_name limit value]} {
+            lappend rows [list pin $inst_name $pin_name $limit $value]
+        } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> port_name limit value]} {
+            lappend rows [list port $port_name "" $limit $value]
+        } elseif {[regexp {VIOLATED|MET} $line]} {
+            error "unparsed limit check line: $line"
+        }
+    }
+    return $rows
+}
+
+proc eco_default_max_transition {corner} {
+    set file [open [lindex $::corner_libs($corner) 0]]
+    set text [read $file]
+    close $file
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+        error "no default_max_transition in [lindex $::corner_libs($corner) 0]"
+    }
+    return $limit
+}
+
 proc eco_strengthen_drivers {corner prefix} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-    tee -variable report -quiet "report_check_types -max_slew -max_capacitance -max_count 100000 -no_line_splits -corner $corner"
-    set pins {}
-    set ports {}
-    set checked 0
-    # Each list runs from the worst pin down; one whose last pin is still
-    # within the margin was cut short, and the pins after it are unknown.
-    set last_within 0
-    foreach line [split "$report\n" \n] {
-        if {[regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> inst_name pin_name limit value]} {
-            incr checked
-            set last_within [expr {$value >= $limit * (1.0 - $::limit_margin)}]
-            if {$last_within} {
-                dict set pins "$inst_name/$pin_name" [list $inst_name $pin_name]
+    set margin $::limit_margin
+    set options "-max_slew -max_capacitance -digits 5 -no_line_splits -corner $corner"
+    set default_limit [eco_default_max_transition $corner]
+    set_max_transition [expr {$default_limit * (1.0 - $margin)}] [current_design]
+    tee -variable report -quiet "report_check_types $options -violators"
+    set_max_transition $default_limit [current_design]
+    set rows [eco_limit_rows $report]
+    set listed [llength $rows]
+    set memory_nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+                    dict set memory_nets [$net getName] 1
+                }
             }
-        } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((VIOLATED|MET)\)} $line -> port_name limit value]} {
-            incr checked
-            set last_within [expr {$value >= $limit * (1.0 - $::limit_margin)}]
-            if {$last_within} {
-                lappend ports $port_name
-            }
-        } elseif {[regexp {VIOLATED|MET} $line]} {
-            error "unparsed limit check line: $line"
-        } elseif {$last_within} {
-            error "the limit checks at $corner end within the margin: raise -max_count"
         }
     }
-    if {!$checked} {
-        error "report_check_types listed no slew or capacitance check at $corner"
+    if {![dict size $memory_nets]} {
+        error "no net on a memory signal pin"
     }
+    foreach name [dict keys $memory_nets] {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            error "memory net $name is not found once by get_nets"
+        }
+        tee -variable report -quiet "report_check_types $options -max_count 1000 -net $net"
+        lappend rows {*}[eco_limit_rows $report]
+    }
+    set pins {}
+    set ports {}
+    foreach row $rows {
+        lassign $row kind name pin_name limit value
+        if {$value < $limit * (1.0 - $margin)} {
+            continue
+        }
+        if {$kind eq "port"} {
+            lappend ports $name
+        } else {
+            dict set pins "$name/$pin_name" [list $name $pin_name]
+        }
+    }
+    set checked "$listed violators of the lowered slew limit, [expr {[llength $rows] - $listed}] pins on [dict size $memory_nets] memory nets"
     # A port's own check is on the net of its driver, which is treated as a pin.
     foreach port_name $ports {
         set bterm [$block findBTerm $port_name]
@@ -173,7 +217,7 @@ proc eco_strengthen_drivers {corner prefix} {
         $buffer setPlacementStatus PLACED
         incr inserted
     }
-    puts "FLOW driver buffers at $corner: $checked pins checked, [dict size $pins] within [expr {100 * $::limit_margin}]% of their limits or over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+    puts "FLOW driver buffers at $corner: $checked; [dict size $pins] within [expr {100 * $::limit_margin}]% of their limits or over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
 }
 
 # REPAIR
