@@ -208,6 +208,16 @@ estimate in tracks, area is standard cells in mm2.
      - not run
      - 1.27 after global route
      - `r17_driver_buffers.rst`_
+   * - r18
+     - 5b567bd (views), r17 layout
+     - hand-off views of r17: abstract with the L, timing models and SPEF at slow, typical and fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r18_views.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -222,3 +232,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r15_mutant_survivors.rst: r15_mutant_survivors.rst
 .. _r16_clean_run.rst: r16_clean_run.rst
 .. _r17_driver_buffers.rst: r17_driver_buffers.rst
+.. _r18_views.rst: r18_views.rst

@@ -53,7 +53,7 @@ gave them.
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
-at twice the estimate, so the outline follows the measured area. The views target has not been run on a routed database yet.
+at twice the estimate, so the outline follows the measured area. The view steps have run on the routed r17 database (r18, stages called one by one); `make views` itself has not yet run on a routed database that make built.
 
 ## RTL freeze
 
