@@ -87,7 +87,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_design -slew_margin 5 -cap_margin 5
+# The router's estimate takes nominal wires, while the slow corner's
+# extraction takes 12% more capacitance, and detailed routes detour further.
+# With a margin of 5%, the routed r16 layout had 263 pins over their slew or
+# capacitance limits at the slow corner, on 177 nets, 122 of the nets 10% to
+# 50% over, so the limits are taken 20% tight here.
+set limit_margin 20
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
@@ -102,6 +108,11 @@ estimate_parasitics -global_routing
 puts "FLOW after the first repair at global route"
 report_worst_slack -max
 report_worst_slack -min
+# Hold buffers come after the design repair. On r16, 16 delay cells from hold
+# repair drove nets of up to 500 um on their own and ended over the slew limit
+# after routing, 12 of them by more than 10% and two by more than twice, so
+# the design is repaired once more on the new routes.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
