@@ -3,6 +3,8 @@ SIGNOFF_CONFIG := signoff/grenadine_ftr.toml
 SIGNOFF_OUT := build/signoff/grenadine_ftr
 OWN_REPORTS := build/own
 OWN_CORES ?= 4
+# Extra options of the sign-off run, such as --record to write runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_LAYOUT ?= $(FLOW_BUILD)/final.odb
 OWN_NETLIST ?= $(FLOW_BUILD)/final.v
 OWN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
@@ -77,6 +79,6 @@ own-checks:
 signoff:
 	$(MAKE) flow
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(OWN_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(OWN_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
