@@ -218,6 +218,16 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - n/a
      - `r18_views.rst`_
+   * - r19
+     - 952cc22 (ECO), r16 layout
+     - r16 through the func ECO round with 5% limit margins and 0.05 ns hold; detailed route stopped, not converging, at the west lane 0 channel mouth
+     - -1.30 before the round, 0.000 after repair (extracted)
+     - see record
+     - 0.051 after repair (flow)
+     - 0
+     - 917 after 7 passes (stopped)
+     - 1.28 after global route
+     - `r19_eco_margin.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -233,3 +243,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r16_clean_run.rst: r16_clean_run.rst
 .. _r17_driver_buffers.rst: r17_driver_buffers.rst
 .. _r18_views.rst: r18_views.rst
+.. _r19_eco_margin.rst: r19_eco_margin.rst
