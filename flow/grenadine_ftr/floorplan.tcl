@@ -86,6 +86,68 @@ foreach row [$block getRows] {
 }
 puts "FLOW rows removed beside the columns: $strip_rows"
 
+# CHANNELS
+# Each lane's two capture memories face each other across a channel, so all
+# their pins leave through its mouth at the core side of the column. On r16 the
+# placer filled the lane 0 channel 43% to 89% with twiddle ROM and lane 1
+# derotator cells as well as the memories' own, global routing ran 19 tracks
+# over at the mouth, and an ECO round left 1,279 of its 1,863 detailed-route
+# violations within 100 um of it after three passes. Each channel keeps
+# channel_keep um of rows along each memory's pin edge for the memories' own
+# registers, and the rows between are taken out within the column, so that
+# other logic stays in the core and the channel is left to routing.
+set channel_keep 19.0
+set channel_rows 0
+foreach inst [flow::insts_of_master $capture_master] {
+    regexp -- $capture_pattern [flow::plain_name $inst] -> lane symbol
+    dict set capture_box $lane $symbol [$inst getBBox]
+}
+foreach lane [lsort [dict keys $capture_box]] {
+    set lower [dict get $capture_box $lane 0]
+    set upper [dict get $capture_box $lane 1]
+    set y1 [expr {[$lower yMax] + [flow::dbu [expr {$macro_halo + $channel_keep}]]}]
+    set y2 [expr {[$upper yMin] - [flow::dbu [expr {$macro_halo + $channel_keep}]]}]
+    set x1 [expr {min([$lower xMin], [$upper xMin]) - [flow::dbu $macro_halo]}]
+    set x2 [expr {max([$lower xMax], [$upper xMax]) + [flow::dbu $macro_halo]}]
+    if {$y1 >= $y2} {
+        error "lane $lane channel is too narrow to keep $channel_keep um of rows on each side"
+    }
+    set removed 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set name [$row getName]
+        set site_master [$row getSite]
+        lassign [$row getOrigin] origin_x origin_y
+        set orientation [$row getOrient]
+        set spacing [$row getSpacing]
+        set row_x2 [$box xMax]
+        odb::dbRow_destroy $row
+        incr removed
+        # The parts of the row outside the column stay, if wider than a strip.
+        set sites [expr {($x1 - $origin_x) / $spacing}]
+        if {$sites * $spacing >= [flow::dbu $strip_width]} {
+            odb::dbRow_create $block ${name}_west $site_master $origin_x $origin_y $orientation HORIZONTAL $sites $spacing
+        }
+        set east_x [expr {$origin_x + (($x2 - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+        set sites [expr {($row_x2 - $east_x) / $spacing}]
+        if {$sites * $spacing >= [flow::dbu $strip_width]} {
+            odb::dbRow_create $block ${name}_east $site_master $east_x $origin_y $orientation HORIZONTAL $sites $spacing
+        }
+    }
+    if {!$removed} {
+        error "lane $lane channel has no rows to take out"
+    }
+    incr channel_rows $removed
+    puts [format "FLOW channel lane %s: rows from %.2f to %.2f um taken out between x %.2f and %.2f um (%d rows)" \
+        $lane [flow::um $y1] [flow::um $y2] [flow::um $x1] [flow::um $x2] $removed]
+}
+if {[dict size $capture_box] != 4} {
+    error "[dict size $capture_box] lane channels found, not 4"
+}
+
 # PINS
 proc place_group {name ports edge span} {
     set layer $::pin_layer($edge)
