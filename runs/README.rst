@@ -228,6 +228,26 @@ estimate in tracks, area is standard cells in mm2.
      - 917 after 7 passes (stopped)
      - 1.28 after global route
      - `r19_eco_margin.rst`_
+   * - r20
+     - e858a9f (to ``hold``), 45dbcc0
+     - clean checkout, r16's placement byte for byte, limits 20% tight at global route, detailed route clean
+     - -0.30 (global route)
+     - -0.42
+     - -0.94 (global route, scan enable free)
+     - 19, then 0 with Metal3 at 0.1
+     - 0 (router)
+     - 1.28 after global route
+     - `r20_r21_clean_runs.rst`_
+   * - r21
+     - 12baded
+     - clean checkout with the lane channels' middle rows taken out, global route
+     - -0.09 (global route)
+     - -0.66
+     - -0.25 (global route, scan enable free)
+     - 0
+     - not yet run
+     - 1.27 after global route
+     - `r20_r21_clean_runs.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -244,3 +264,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r17_driver_buffers.rst: r17_driver_buffers.rst
 .. _r18_views.rst: r18_views.rst
 .. _r19_eco_margin.rst: r19_eco_margin.rst
+.. _r20_r21_clean_runs.rst: r20_r21_clean_runs.rst

@@ -1,0 +1,120 @@
+r20 and r21: clean checkouts with global-route margins and thinned channels
+==========================================================================
+
+Both runs are ``make signoff OWN_CORES=6`` in fresh clones, each stage built
+by make. r20 tests the limits taken 20% tight at global route (commit
+45dbcc0) on r16's placement; r21 adds the lane channel rows taken out
+(commit 12baded), which changes the placement.
+
+r20: same placement, limits 20% tight at global route
+-----------------------------------------------------
+
+The clone of commit e858a9f built synthesis to the ``hold`` stage, then took
+commit 45dbcc0 by pull and went on from global route. Its files up to
+``hold`` are byte for byte those of r16, built in another clone hours
+earlier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 (first 16 digits), r16 and r20
+   * - ``synth.v``
+     - a2e0b58eff93b17f
+   * - ``place.odb``
+     - b715882804da829b
+   * - ``cts.odb``
+     - 5b5fcec2ea57562d
+   * - ``hold.odb``
+     - 5e3ce3c7674c0e3f
+
+Global route, against r16 on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r16 (margin 5%)
+     - r20 (margin 20%, second repair)
+   * - first route overflow, then with Metal3 at 0.1
+     - 19, then 0
+     - 19, then 0
+   * - first design repair
+     - 70 buffers on 67 nets
+     - 165 buffers on 170 nets
+   * - design repair after the full route again
+     - none
+     - 41 buffers on 60 nets
+   * - setup and hold after repair (func, scan enable free)
+     - -0.04 ns, -1.87 ns
+     - -0.30 ns, -0.94 ns
+   * - pins over a limit at the end of the stage (report lines)
+     - 26
+     - 17
+   * - stage time
+     - 2,778 s
+     - 2,971 s
+
+The pins still over at the end of the stage sit on nets that the antenna
+diodes, added after the last repair, load further.
+
+Detailed route ended clean after twelve passes (31,699 violations after the
+first, 619 after the fourth, none after the twelfth). The antenna rounds
+found 70, 4 and 2 nets.
+
+r21: channel rows taken out
+---------------------------
+
+The clone of commit 12baded built every stage. The floorplan takes 10 rows
+(600.34 to 642.34 um in the lower channels, 1,103.02 to 1,145.02 um in the
+upper ones) out of each of the four lane channels within the columns, and
+keeps 5 rows along each memory's pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r20 (r16's placement)
+     - r21
+   * - cell area in the lane 0 channel's middle (y 600 to 640 um, x 520 to
+       800 um), 40 x 20 um squares at the ``hold`` stage
+     - 45% to 88%
+     - 0%
+   * - cell area in the kept rows (y 580 to 600 and 640 to 660 um)
+     - 41% to 86%
+     - 49% to 92%
+   * - cell area just beyond the lane 0 mouth (x 840 to 1,000 um)
+     - 36% to 70%
+     - 44% to 66%
+   * - first global route overflow
+     - 19, retried with Metal3 at 0.1
+     - 0 at Metal3 0.2
+   * - setup and TNS before repair at global route
+     - -1.88 ns, -90.84 ns
+     - -1.63 ns, -78.22 ns
+   * - first design repair, second design repair
+     - 165 buffers on 170 nets, 41 on 60
+     - 82 buffers on 91 nets, 15 on 22
+   * - setup, TNS and hold after repair (func, scan enable free)
+     - -0.30 ns, -0.42 ns, -0.94 ns
+     - -0.09 ns, -0.66 ns, -0.25 ns
+   * - pins over a limit at the end of the stage (report lines)
+     - 17
+     - 15
+   * - global route stage time
+     - 2,971 s
+     - 830 s
+   * - place stage time
+     - 682 s
+     - 514 s
+
+The channel change is judged at global route: the overflow at the lane 0
+mouth is gone without the Metal3 retry, and the stage takes a third of the
+time. Whether the detailed route and the ECO rounds converge there is not yet
+known.
+
+State when this record was written
+----------------------------------
+
+r20 had finished its detailed route and was starting its ECO rounds; r21 was
+in its shift hold stage at global route. Neither has a GDS or a sign-off run.

@@ -19,9 +19,14 @@ power and IR drop, gatesim, equivalence, RTL match, structure, crossings) and se
 at every corner. It missed hold by 0.250 ns on one scan path at the fast corner and the
 capacitance limit of one memory output pin by 1.2 fF. The core clock's skew is 1.08 ns against
 0.8 ns by the project's own script. r17 is the routed r11 layout (flow of commit 14983ab) taken
-through the ECO rounds of commit 830cc73. The current flow (memory clock window, core Metal5
-straps, global-route retry, repeatable synthesis) has routed a layout from a clean checkout (r16),
-which has not yet had a whole sign-off run. Every open item stands in
+through the ECO rounds of commit 830cc73.
+
+The current flow has not yet reached GDS from a clean checkout. On the clean-checkout layout
+(r16), the ECO round's detailed route stalled at the mouth of the west lane 0 channel, where both
+lane 0 memories' pins and the cells that the placer had put in the channel leave the column
+(r19). Two changes followed: the limits are taken 20% tight at global route, which left fewer
+pins over after routing (r20), and the middle rows of each lane channel are taken out, which
+removed the global-route overflow at that mouth (r21). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
