@@ -108,6 +108,29 @@ keeps 5 rows along each memory's pin edge.
      - 682 s
      - 514 s
 
+The project's floorplan check (``make check-floorplan`` on each run's
+``place.odb``, start stage; 30 passed in both) measures the cells between the
+halos of each channel at global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - r20
+     - r21
+   * - lane 0, lane 1, lane 2, lane 3
+     - 26%, 32%, 20%, 26%
+     - 16%, 20%, 14%, 17%
+   * - comb (between the two comb memories)
+     - 37%
+     - 51%
+   * - utilisation over the L
+     - 54.8%
+     - 54.8%
+
+Part of the logic that left the lane channels went to the comb channel, whose
+rows were not touched; that mouth is the one to watch in r21's routes.
+
 The channel change is judged at global route: the overflow at the lane 0
 mouth is gone without the Metal3 retry, and the stage takes a third of the
 time. Whether the detailed route and the ECO rounds converge there is not yet
