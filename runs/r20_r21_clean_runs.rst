@@ -60,7 +60,35 @@ diodes, added after the last repair, load further.
 
 Detailed route ended clean after twelve passes (31,699 violations after the
 first, 619 after the fourth, none after the twelfth). The antenna rounds
-found 70, 4 and 2 nets.
+found 70, 4 and 2 nets; the stage took 7,484 s.
+
+The func ECO round (commit 952cc22's script, as in r19) then met half the
+work of r19 on r16's routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r19 (r16's routes)
+     - r20
+   * - extracted setup, TNS and hold at slow before the round
+     - -1.30 ns, -21.02 ns, -0.54 ns
+     - -2.45 ns, -12.09 ns, -0.03 ns
+   * - pins within 5% of a limit or over, at slow
+     - 310
+     - 130
+   * - nets, resized drivers, driver buffers
+     - 202, 30, 172
+     - 101, 25, 76
+   * - setup after the driver buffers, then after repair
+     - -0.272 ns, 0.000 ns
+     - -0.143 ns, 0.000 ns
+   * - hold buffers, worst hold after repair (flow)
+     - 51, 0.051 ns
+     - 24, 0.052 ns
+   * - cells changed, nets routed again
+     - 286, 580
+     - 153, 312
 
 r21: channel rows taken out
 ---------------------------
