@@ -25,7 +25,7 @@ The current flow has not yet reached GDS from a clean checkout. On the clean-che
 (r16), the ECO round's detailed route stalled at the mouth of the west lane 0 channel, where both
 lane 0 memories' pins and the cells that the placer had put in the channel leave the column
 (r19). Two changes followed: the limits are taken 20% tight at global route, which left fewer
-pins over at the end of global route (r20), and the middle rows of each lane channel are taken out, which
+pins for the ECO round after routing (r20: 130 within 5% of a limit or over, against 310), and the middle rows of each lane channel are taken out, which
 removed the global-route overflow at that mouth (r21). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
