@@ -277,7 +277,22 @@ foreach net [$block getNets] {
     incr rerouted $touched
 }
 puts "FLOW ECO $mode: [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
-global_route -end_incremental
+# The incremental route of r20's round stopped on congestion (GRT-0232) with
+# 312 nets to route, so it keeps its routes despite overflow, says where, and
+# leaves the rest to detailed routing, whose violations then decide.
+set congestion $reports/eco_${mode}_congestion.rpt
+file delete $congestion
+tee -variable log "global_route -end_incremental -allow_congestion -congestion_report_file $congestion"
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    set file [open $congestion]
+    set cells [regexp -all {violation type} [read $file]]
+    close $file
+    puts "FLOW incremental route of the $mode ECO: overflow in $cells routing cells, see $congestion"
+} elseif {[string match "*GRT-0115*" $log]} {
+    puts "FLOW incremental route of the $mode ECO: overflow (GRT-0115), no report written"
+} else {
+    puts "FLOW incremental route of the $mode ECO: no overflow"
+}
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
