@@ -90,6 +90,16 @@ work of r19 on r16's routes:
      - 286, 580
      - 153, 312
 
+The round then stopped at its incremental global route with GRT-0232
+(routing congestion too high), where r19's round, with nearly twice the
+nets, had gone on to detailed routing. Since commit a27271c the incremental
+route keeps its routes despite overflow, writes where it is, and leaves the
+rest to detailed routing. Taking that commit into the r20 clone by pull also
+took the channel change of r21, which would have rebuilt r20 from its
+floorplan, so that make was stopped at once and r20's round was run again
+outside make, with the same script and the SPEF files that the stopped round
+had just extracted from the same database.
+
 r21: channel rows taken out
 ---------------------------
 
@@ -167,5 +177,6 @@ known.
 State when this record was written
 ----------------------------------
 
-r20 had finished its detailed route and was starting its ECO rounds; r21 was
-in its shift hold stage at global route. Neither has a GDS or a sign-off run.
+r20's func round was running again outside make; r21 (with commit a27271c
+taken by pull for its ECO rounds) was in its detailed route. Neither has a
+GDS or a sign-off run.
