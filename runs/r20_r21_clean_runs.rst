@@ -100,6 +100,11 @@ floorplan, so that make was stopped at once and r20's round was run again
 outside make, with the same script and the SPEF files that the stopped round
 had just extracted from the same database.
 
+Run again, the incremental route ended with overflow (GRT-0115; no report
+file was written), and the detailed route converged in five passes: 4,952,
+320, 227, 6 and 0 violations, against r19's 9,615 to 917 over seven passes
+without converging. The antenna check then found 20 nets for a diode round.
+
 r21: channel rows taken out
 ---------------------------
 
@@ -177,6 +182,8 @@ known.
 State when this record was written
 ----------------------------------
 
-r20's func round was running again outside make; r21 (with commit a27271c
-taken by pull for its ECO rounds) was in its detailed route. Neither has a
-GDS or a sign-off run.
+r20's func round was in its antenna round outside make, to be followed, still
+outside make, by the shift round, the GDS and a whole sign-off run; r21 (with
+commit a27271c taken by pull for its ECO rounds) was in its detailed route
+(29,083 and 10,512 violations after the first two passes). Neither has a GDS
+or a sign-off run.

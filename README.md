@@ -24,9 +24,11 @@ through the ECO rounds of commit 830cc73.
 The current flow has not yet reached GDS from a clean checkout. On the clean-checkout layout
 (r16), the ECO round's detailed route stalled at the mouth of the west lane 0 channel, where both
 lane 0 memories' pins and the cells that the placer had put in the channel leave the column
-(r19). Two changes followed: the limits are taken 20% tight at global route, which left fewer
-pins for the ECO round after routing (r20: 130 within 5% of a limit or over, against 310), and the middle rows of each lane channel are taken out, which
-removed the global-route overflow at that mouth (r21). Every open item stands in
+(r19). Two changes followed. The limits are taken 20% tight at global route, which left the
+ECO round 130 pins within 5% of a limit or over against 310, and its detailed route then converged
+in five passes (r20, run outside make after a stop at the incremental global route, since fixed).
+The middle rows of each lane channel are taken out, which removed the global-route overflow at
+that mouth (r21, in detailed routing). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
