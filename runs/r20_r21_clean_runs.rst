@@ -103,7 +103,15 @@ had just extracted from the same database.
 Run again, the incremental route ended with overflow (GRT-0115; no report
 file was written), and the detailed route converged in five passes: 4,952,
 320, 227, 6 and 0 violations, against r19's 9,615 to 917 over seven passes
-without converging. The antenna check then found 20 nets for a diode round.
+without converging. The antenna check then found 20 nets; the diode repair
+inserted 48 diodes, and the detailed route after it stopped at once with
+DRT-0352 (input route guides are congested). The diode repair routes its
+diodes with the global router of the same session, which still held the
+round's overflow, while the main route's antenna rounds start from guides
+read from a file and ran clean. The round's own routes were clean, so the
+miss is in the script's antenna step: running that step in a session of its
+own, as the main route does, is the change to make next. r20 has no ECO
+database.
 
 r21: channel rows taken out
 ---------------------------
@@ -182,8 +190,7 @@ known.
 State when this record was written
 ----------------------------------
 
-r20's func round was in its antenna round outside make, to be followed, still
-outside make, by the shift round, the GDS and a whole sign-off run; r21 (with
-commit a27271c taken by pull for its ECO rounds) was in its detailed route
-(29,083 and 10,512 violations after the first two passes). Neither has a GDS
-or a sign-off run.
+r20 stopped in its ECO round's antenna step (above). r21 (with commit a27271c
+taken by pull for its ECO rounds) had routed clean (29,083 violations after
+the first pass, none after the eighth) and was in its antenna rounds (53,
+then 7 nets). Neither has a GDS or a sign-off run.
