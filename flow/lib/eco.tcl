@@ -296,28 +296,14 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 -verbose 1
-set nets [check_antennas]
-if {![string is integer -strict $nets]} {
-    error "check_antennas returned no count: $nets"
-}
-puts "FLOW antennas after the $mode ECO: $nets nets"
-if {$nets} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    check_placement -verbose
-    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 1 -verbose 1
-}
-check_antennas -report_file $reports/antennas_$to.txt
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
 
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-
-# FINAL VIEWS
-global_connect
-flow::check_supplies
-flow::report_cells "$mode ECO"
-flow::save $to
-write_def $build/$to.def
-write_verilog $build/$to.v
-file copy -force $build/$from.lefs $build/$to.lefs
+# ANTENNAS, FILL AND VIEWS
+# The diode repair routes its diodes with the global router of its session.
+# Here that router still holds the round's overflow, and after r20's func
+# round the detailed route that followed the repair refused its guides
+# (DRT-0352). The main route's antenna rounds start from guides read from a
+# file and ran clean, so the rest of the round runs in a session of its own.
+write_db $build/${to}_routed.odb
+exec openroad -no_init -exit $::env(FLOW_LIB)/eco_finish.tcl >@ stdout 2>@ stderr
+file delete $build/${to}_routed.odb
