@@ -109,9 +109,12 @@ DRT-0352 (input route guides are congested). The diode repair routes its
 diodes with the global router of the same session, which still held the
 round's overflow, while the main route's antenna rounds start from guides
 read from a file and ran clean. The round's own routes were clean, so the
-miss is in the script's antenna step: running that step in a session of its
-own, as the main route does, is the change to make next. r20 has no ECO
-database.
+miss was in the script's antenna step. Since commit 476855e the antenna
+step, fill and views run in a session of their own. The round run once more
+that way (outside make, as before) repeated its routes exactly (4,952 to 0
+in five passes), inserted the diodes for the 20 nets and routed them clean
+(728, 28, 12 and 0 violations), and saved r20's func ECO database (272,918
+cells with fill). The shift round, GDS and sign-off of r20 were not run.
 
 r21: channel rows taken out
 ---------------------------
@@ -190,7 +193,11 @@ known.
 State when this record was written
 ----------------------------------
 
-r20 stopped in its ECO round's antenna step (above). r21 (with commit a27271c
-taken by pull for its ECO rounds) had routed clean (29,083 violations after
-the first pass, none after the eighth) and was in its antenna rounds (53,
-then 7 nets). Neither has a GDS or a sign-off run.
+r20 has its func ECO database (above). r21 (with commit a27271c taken by pull
+for its ECO rounds) routed clean (29,083 violations after the first pass,
+none after the eighth; antenna rounds of 53 and 7 nets; 5,439 s against
+r20's 7,484 s). Its func round, under make, picked 164 pins (115 nets, 15
+resized drivers, 100 driver buffers, 42 hold buffers), with extracted setup
+-1.60 ns, TNS -14.60 ns and hold -0.06 ns before it; its incremental global
+route had no overflow, and its detailed route was clean after six passes
+(4,201, 307, 234, 1, 1, 0). Neither run has a GDS or a sign-off run.

@@ -27,10 +27,11 @@ lane 0 memories' pins and the cells that the placer had put in the channel leave
 (r19). Two changes followed. The limits are taken 20% tight at global route, which left the
 ECO round 130 pins within 5% of a limit or over against 310, and its detailed route then converged
 in five passes (r20, run outside make after a stop at the incremental global route, since fixed);
-the round then stopped in its antenna step, whose detailed route refused the congested guides
-that the round's global route had left (DRT-0352). The middle rows of each lane channel are taken
+its antenna step then stopped on the congested guides that the round's global route had left
+(DRT-0352), and runs in a session of its own since. The middle rows of each lane channel are taken
 out, which removed the global-route overflow at that mouth; that layout routed clean in eight
-passes (r21). Every open item stands in
+passes, and its func ECO round's global route had no overflow and its detailed route was clean
+after six passes (r21). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
