@@ -230,7 +230,7 @@ estimate in tracks, area is standard cells in mm2.
      - `r19_eco_margin.rst`_
    * - r20
      - e858a9f (to ``hold``), 45dbcc0
-     - clean checkout, r16's placement byte for byte, limits 20% tight at global route, detailed route clean
+     - clean checkout, r16's placement byte for byte, limits 20% tight at global route, detailed route clean, func ECO round (outside make) clean
      - -0.30 (global route)
      - -0.42
      - -0.94 (global route, scan enable free)
@@ -240,12 +240,12 @@ estimate in tracks, area is standard cells in mm2.
      - `r20_r21_clean_runs.rst`_
    * - r21
      - 12baded
-     - clean checkout with the lane channels' middle rows taken out, global route
-     - -0.09 (global route)
+     - clean checkout with the lane channels' middle rows taken out, detailed route clean, func ECO round's detailed route clean
+     - -0.09 (global route), -1.60 (extracted, before the ECO round)
      - -0.66
      - -0.25 (global route, scan enable free)
      - 0
-     - not yet run
+     - 0 (router)
      - 1.27 after global route
      - `r20_r21_clean_runs.rst`_
 
