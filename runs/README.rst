@@ -239,8 +239,8 @@ estimate in tracks, area is standard cells in mm2.
      - 1.28 after global route
      - `r20_r21_clean_runs.rst`_
    * - r21
-     - 12baded
-     - clean checkout with the lane channels' middle rows taken out, detailed route clean, func ECO round's detailed route clean
+     - 12baded, a27271c (ECO)
+     - clean checkout with the lane channels' middle rows taken out: ``make signoff`` to GDS (detailed route and both ECO rounds clean); sign-off not yet run
      - -0.09 (global route), -1.60 (extracted, before the ECO round)
      - -0.66
      - -0.25 (global route, scan enable free)

@@ -200,4 +200,17 @@ r20's 7,484 s). Its func round, under make, picked 164 pins (115 nets, 15
 resized drivers, 100 driver buffers, 42 hold buffers), with extracted setup
 -1.60 ns, TNS -14.60 ns and hold -0.06 ns before it; its incremental global
 route had no overflow, and its detailed route was clean after six passes
-(4,201, 307, 234, 1, 1, 0). Neither run has a GDS or a sign-off run.
+(4,201, 307, 234, 1, 1, 0).
+
+r21 then reached GDS under its own ``make signoff``: the func round saved its
+database (2,007 s, 9 antenna nets in the round's own session, routed clean),
+the shift round found setup met and hold -0.08 ns (TNS -0.15 ns) at the slow
+corner before it, picked 42 pins (17 resized drivers, 3 driver buffers),
+added 6 hold buffers (0.053 ns in the flow), found no overflow at its
+incremental global route and routed clean (969, 60, 28, 0), and the GDS was
+streamed (final database 264,116 cells with fill; stage times 1,750 s and
+17 s). Stage times from synthesis to GDS add to 12,261 s (3 h 24 min).
+
+The make went on into its stage timing reports and its sign-off run when
+this record was written. r21 has no sign-off run yet, and no figure of its
+final layout is claimed beyond the flow's own lines above.

@@ -21,7 +21,7 @@ capacitance limit of one memory output pin by 1.2 fF. The core clock's skew is 1
 0.8 ns by the project's own script. r17 is the routed r11 layout (flow of commit 14983ab) taken
 through the ECO rounds of commit 830cc73.
 
-The current flow has not yet reached GDS from a clean checkout. On the clean-checkout layout
+On the first clean-checkout layout
 (r16), the ECO round's detailed route stalled at the mouth of the west lane 0 channel, where both
 lane 0 memories' pins and the cells that the placer had put in the channel leave the column
 (r19). Two changes followed. The limits are taken 20% tight at global route, which left the
@@ -30,8 +30,10 @@ in five passes (r20, run outside make after a stop at the incremental global rou
 its antenna step then stopped on the congested guides that the round's global route had left
 (DRT-0352), and runs in a session of its own since. The middle rows of each lane channel are taken
 out, which removed the global-route overflow at that mouth; that layout routed clean in eight
-passes, and its func ECO round's global route had no overflow and its detailed route was clean
-after six passes (r21). Every open item stands in
+passes, and its ECO rounds' global routes had no overflow and their detailed routes were clean;
+`make signoff` in that clean checkout (commit 12baded, with the ECO script of a27271c taken by
+pull before the rounds) reached GDS in 3 h 24 min of stages (r21); its whole sign-off run is still
+to come. Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
