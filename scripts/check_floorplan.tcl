@@ -398,6 +398,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
+set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach swire [$net getSWires] {
@@ -408,8 +410,13 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        foreach layer [lsort -unique [lmap shape [[$net getWire] getShapes] {expr {[$shape isVia] ? [continue] : [[$shape getTechLayer] getName]}}]] {
-            dict set signal_layers $layer 1
+        # A routed wire is read with the wire decoder (dbWire has no shape list):
+        # every path, junction, short and virtual wire names its layer.
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in $path_opcodes} {
+                dict set signal_layers [[$decoder getLayer] getName] 1
+            }
         }
     }
 }
