@@ -211,6 +211,16 @@ incremental global route and routed clean (969, 60, 28, 0), and the GDS was
 streamed (final database 264,116 cells with fill; stage times 1,750 s and
 17 s). Stage times from synthesis to GDS add to 12,261 s (3 h 24 min).
 
-The make went on into its stage timing reports and its sign-off run when
-this record was written. r21 has no sign-off run yet, and no figure of its
-final layout is claimed beyond the flow's own lines above.
+The make then wrote its stage timing reports and its layout picture
+(``r21_layout.png`` here, drawn by ``flow/lib/layout_image.py``), and stopped
+in the project's floorplan check on the final database, which called a wire
+method that this OpenROAD lacks (``getShapes``), so the sign-off run did not
+start. Since commit 1e8e810 the check reads the wires with the wire decoder;
+on r21's final database it passed 31 checks (signals on Metal1 to Metal5),
+and with Metal5 taken out of the flow's signal layers it failed as it should.
+r21 has no sign-off run yet, and no figure of its final layout is claimed
+beyond the flow's own lines above.
+
+.. image:: r21_layout.png
+   :alt: r21 routed layout: the lane channels between the west and east
+         memory columns are empty of cells in their middle rows
