@@ -32,7 +32,8 @@ its antenna step then stopped on the congested guides that the round's global ro
 out, which removed the global-route overflow at that mouth; that layout routed clean in eight
 passes, and its ECO rounds' global routes had no overflow and their detailed routes were clean;
 `make signoff` in that clean checkout (commit 12baded, with the ECO script of a27271c taken by
-pull before the rounds) reached GDS in 3 h 24 min of stages (r21); its whole sign-off run is still
+pull before the rounds) reached GDS in 3 h 24 min of stages (r21). It then stopped in the
+project's floorplan check on the routed database (fixed since), so its whole sign-off run is still
 to come. Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
