@@ -221,6 +221,13 @@ and with Metal5 taken out of the flow's signal layers it failed as it should.
 r21 has no sign-off run yet, and no figure of its final layout is claimed
 beyond the flow's own lines above.
 
+The project's clock-tree script on r21's final database (func, slow, its own
+extraction at nominal RC, since r21 has no sign-off SPEF) gave core_clk 1.836
+to 2.851 ns, skew 1.014 ns (FAIL against 0.8 ns; r17 1.08 ns), hclk 0.610 ns
+with 0.021 ns, and lanes 0.754 to 0.803 ns with 0.193 to 0.230 ns (pass).
+The memory clock window of the current flow has not brought core_clk within
+its skew target. The script's other three sessions were not run.
+
 .. image:: r21_layout.png
    :alt: r21 routed layout: the lane channels between the west and east
          memory columns are empty of cells in their middle rows
