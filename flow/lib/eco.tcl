@@ -86,9 +86,28 @@ proc eco_default_max_transition {corner} {
     return $limit
 }
 
+# The largest capacitance limit of the libraries that are loaded.
+proc eco_largest_capacitance_limit {} {
+    set largest 0.0
+    foreach corner $::corners {
+        foreach lib $::corner_libs($corner) {
+            set file [open $lib]
+            foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.]+)\s*;} [read $file]] {
+                if {$value > $largest} {
+                    set largest $value
+                }
+            }
+            close $file
+        }
+    }
+    if {$largest <= 0.0} {
+        error "no max_capacitance in the libraries"
+    }
+    return $largest
+}
+
 proc eco_strengthen_drivers {corner prefix} {
     set block [ord::get_db_block]
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
     set margin $::limit_margin
     set options "-max_slew -max_capacitance -digits 5 -no_line_splits -corner $corner"
     set default_limit [eco_default_max_transition $corner]
@@ -97,6 +116,26 @@ proc eco_strengthen_drivers {corner prefix} {
     set_max_transition $default_limit [current_design]
     set rows [eco_limit_rows $report]
     set listed [llength $rows]
+
+    # Capacitance pins are listed worst slack first. The list is long enough
+    # when its last slack exceeds the margin of the largest limit, or when it
+    # ends before its count.
+    set largest [eco_largest_capacitance_limit]
+    set count 1000
+    while 1 {
+        tee -variable report -quiet "report_check_types -max_capacitance -digits 5 -no_line_splits -corner $corner -max_count $count"
+        set capacitance_rows [eco_limit_rows $report]
+        if {![llength $capacitance_rows]} {
+            error "no capacitance rows at $corner"
+        }
+        lassign [lindex $capacitance_rows end] kind name pin_name limit value
+        if {[llength $capacitance_rows] < $count || $limit - $value > $margin * $largest} {
+            break
+        }
+        set count [expr {$count * 4}]
+    }
+    lappend rows {*}$capacitance_rows
+
     set memory_nets {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -132,7 +171,7 @@ proc eco_strengthen_drivers {corner prefix} {
             dict set pins "$name/$pin_name" [list $name $pin_name]
         }
     }
-    set checked "$listed violators of the lowered slew limit, [expr {[llength $rows] - $listed}] pins on [dict size $memory_nets] memory nets"
+    set checked "$listed violators of the lowered slew limit, [llength $capacitance_rows] capacitance pins, [dict size $memory_nets] memory nets"
     # A port's own check is on the net of its driver, which is treated as a pin.
     foreach port_name $ports {
         set bterm [$block findBTerm $port_name]
@@ -147,6 +186,14 @@ proc eco_strengthen_drivers {corner prefix} {
             }
         }
     }
+    set nets [eco_nets_of_pins $pins]
+    lassign [eco_buffer_drivers $nets $prefix] resized inserted skipped
+    puts "FLOW driver buffers at $corner: $checked; [dict size $pins] within [expr {100 * $margin}]% of their limits or over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+}
+
+# Nets of instance pins given as a dict of {instance pin}, each net once in the round.
+proc eco_nets_of_pins {pins} {
+    set block [ord::get_db_block]
     set by_name {}
     foreach inst [$block getInsts] {
         dict set by_name [flow::plain_name $inst] $inst
@@ -155,15 +202,26 @@ proc eco_strengthen_drivers {corner prefix} {
     foreach {key pin} $pins {
         lassign $pin inst_name pin_name
         if {![dict exists $by_name $inst_name]} {
-            error "violating pin $key names no instance"
+            error "pin $key names no instance"
         }
         set iterm [[dict get $by_name $inst_name] findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "pin $key is not found"
+        }
         set net [$iterm getNet]
         if {$net ne "NULL" && ![dict exists $::strengthened [$net getName]]} {
             dict set nets [$net getName] $net
             dict set ::strengthened [$net getName] 1
         }
     }
+    return $nets
+}
+
+# A buffer or inverter that drives the net is made larger. Any other driver
+# gets a buffer beside it, which takes over the net.
+proc eco_buffer_drivers {nets prefix} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
     set resized 0
     set inserted 0
     set skipped 0
@@ -217,7 +275,78 @@ proc eco_strengthen_drivers {corner prefix} {
         $buffer setPlacementStatus PLACED
         incr inserted
     }
-    puts "FLOW driver buffers at $corner: $checked; [dict size $pins] within [expr {100 * $::limit_margin}]% of their limits or over, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+    return [list $resized $inserted $skipped]
+}
+
+# PORT BUFFERS
+# Scan stitching can join a scan output port straight to a register's output
+# net, and only a long wire gets a buffer from repair (r21's scan_out[6]).
+# An output port that shares its net with logic, or whose driver is no
+# buffer, gets a buffer of its own.
+proc eco_port_buffers {prefix} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set inserted 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$driver ne "" && $loads == 0 && [llength [$net getBTerms]] == 1
+                && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$inserted"]
+        set port_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
+        if {$buffer eq "NULL" || $port_net eq "NULL"} {
+            error "the name ${prefix}_$inserted is taken"
+        }
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "FLOW port buffer: [$bterm getName] gets ${prefix}_$inserted"
+        incr inserted
+    }
+    puts "FLOW port buffers: $inserted inserted"
+}
+
+# SLOW DRIVERS
+# Without a Steiner tree repair_timing buffers no routed net (RSZ-0075), so a
+# long wire on a failing path stays. In r21 a comb_update register drove
+# 224 fF at 0.86 ns of slew and missed setup by 0.33 ns at sign-off. Drivers
+# with a slow output on a path under the margin get a buffer beside them.
+proc eco_slow_drivers {slack_margin slew_limit prefix} {
+    set pins {}
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_margin -sort_by_slack]
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin is_register_clock]} {
+                break
+            }
+            if {[$pin is_driver] && ![$pin is_top_level_port] && [get_property $pin slew_max] > $slew_limit} {
+                set name [get_full_name $pin]
+                regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+                dict set pins $name [list $inst_name $pin_name]
+            }
+        }
+    }
+    set nets [eco_nets_of_pins $pins]
+    lassign [eco_buffer_drivers $nets $prefix] resized inserted skipped
+    puts "FLOW slow drivers: [llength $paths] paths under $slack_margin ns, [dict size $pins] drivers over $slew_limit ns, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+    return [expr {$resized + $inserted}]
 }
 
 # REPAIR
@@ -225,8 +354,20 @@ global_route -start_incremental
 foreach corner $corners {
     eco_strengthen_drivers $corner ${to}_driver_$corner
 }
+# A cell that repair_timing resizes loses the extracted wires of its nets, so
+# its timing reads optimistic from then on (r21's comb_update path read met
+# here and missed by 0.33 ns at sign-off). Slow drivers are buffered first,
+# while every wire is still the extracted one, in passes until none is left.
+# repair_design is not run. It counts antenna diodes as fanout, and the 32
+# unit buffers that it placed without wires drove up to 435 fF.
 if {$mode eq "func"} {
-    repair_design -slew_margin 5 -cap_margin 5
+    eco_port_buffers ${to}_port
+    foreach pass {1 2 3} {
+        if {![eco_slow_drivers 0.02 0.3 ${to}_slow$pass]} {
+            break
+        }
+    }
+    report_worst_slack -max
     repair_timing -setup -setup_margin 0.02 -repair_tns 100
 }
 # Sign-off read a hold path 0.033 ns worse than this extraction after a round
