@@ -240,7 +240,7 @@ estimate in tracks, area is standard cells in mm2.
      - `r20_r21_clean_runs.rst`_
    * - r21
      - 12baded, a27271c (ECO)
-     - clean checkout with the lane channels' middle rows taken out: ``make signoff`` to GDS (detailed route and both ECO rounds clean); sign-off not yet run
+     - clean checkout with the lane channels' middle rows taken out: ``make signoff`` to GDS (detailed route and both ECO rounds clean)
      - -0.09 (global route), -1.60 (extracted, before the ECO round)
      - -0.66
      - -0.25 (global route, scan enable free)
@@ -248,6 +248,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (router)
      - 1.27 after global route
      - `r20_r21_clean_runs.rst`_
+   * - r21s
+     - a434b8d (sign-off) on r21's GDS
+     - whole ``signoff`` run: every layout and logic check passed, slack and electrical open
+     - -0.332 (one start register)
+     - -2.881
+     - +0.052 (shift, fast)
+     - n/a
+     - 0 (deck)
+     - 1.28
+     - `r21_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -265,3 +275,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r18_views.rst: r18_views.rst
 .. _r19_eco_margin.rst: r19_eco_margin.rst
 .. _r20_r21_clean_runs.rst: r20_r21_clean_runs.rst
+.. _r21_signoff.rst: r21_signoff.rst
