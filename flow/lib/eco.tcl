@@ -327,8 +327,7 @@ proc eco_port_buffers {prefix} {
 # Without a Steiner tree repair_timing buffers no routed net (RSZ-0075), so a
 # long wire on a failing path stays. In r21 a comb_update register drove
 # 224 fF at 0.86 ns of slew and missed setup by 0.33 ns at sign-off. Drivers
-# with a slow output on a path under the margin get a buffer beside them, and
-# small buffers on such a path are made larger.
+# with a slow output on a path under the margin get a buffer beside them.
 proc eco_slow_drivers {slack_margin slew_limit prefix} {
     set pins {}
     set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_margin -sort_by_slack]
@@ -337,20 +336,16 @@ proc eco_slow_drivers {slack_margin slew_limit prefix} {
             if {[get_property $pin is_register_clock]} {
                 break
             }
-            if {![$pin is_driver] || [$pin is_top_level_port]} {
-                continue
-            }
-            set name [get_full_name $pin]
-            regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-            set master [get_property [$pin instance] ref_name]
-            if {[get_property $pin slew_max] > $slew_limit || [regexp {^sg13g2_(buf|inv)_[124]$} $master]} {
+            if {[$pin is_driver] && ![$pin is_top_level_port] && [get_property $pin slew_max] > $slew_limit} {
+                set name [get_full_name $pin]
+                regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
                 dict set pins $name [list $inst_name $pin_name]
             }
         }
     }
     set nets [eco_nets_of_pins $pins]
     lassign [eco_buffer_drivers $nets $prefix] resized inserted skipped
-    puts "FLOW slow drivers: [llength $paths] paths under $slack_margin ns, [dict size $pins] drivers over $slew_limit ns or small buffers, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
+    puts "FLOW slow drivers: [llength $paths] paths under $slack_margin ns, [dict size $pins] drivers over $slew_limit ns, [dict size $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped skipped"
     return [expr {$resized + $inserted}]
 }
 
