@@ -282,7 +282,10 @@ proc eco_buffer_drivers {nets prefix} {
 # Scan stitching can join a scan output port straight to a register's output
 # net, and only a long wire gets a buffer from repair (r21's scan_out[6]).
 # An output port that shares its net with logic, or whose driver is no
-# buffer, gets a buffer of its own.
+# buffer, gets a buffer of its own. The port keeps its net, which often
+# carries the port's name: a port moved to a new net left the old one named
+# scan_out[1] on the driver's side, and the written netlist then looped
+# through the port.
 proc eco_port_buffers {prefix} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -306,14 +309,16 @@ proc eco_port_buffers {prefix} {
             continue
         }
         set buffer [odb::dbInst_create $block $buffer_master "${prefix}_$inserted"]
-        set port_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
-        if {$buffer eq "NULL" || $port_net eq "NULL"} {
+        set logic_net [odb::dbNet_create $block "${prefix}_net_$inserted"]
+        if {$buffer eq "NULL" || $logic_net eq "NULL"} {
             error "the name ${prefix}_$inserted is taken"
         }
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $logic_net
+        }
+        [$buffer findITerm A] connect $logic_net
+        [$buffer findITerm X] connect $net
         set box [$bterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
