@@ -258,6 +258,26 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.28
      - `r21_signoff.rst`_
+   * - r21e
+     - fc234f5 (ECO) on r21's routed database
+     - func and shift ECO rounds under make, judged by ``signoff --only parasitics,slack,electrical``
+     - -0.010 (one memory read path)
+     - -0.010
+     - +0.052
+     - n/a
+     - 0 (router)
+     - 1.28
+     - `r21e_eco_trials.rst`_
+   * - r22
+     - a434b8d, d02e5f8 (ECO)
+     - clean checkout: route byte-identical to r21, func ECO round (stopped in the shift round)
+     - -0.319 (after the func round, sign-off's extraction)
+     - n/a
+     - -0.037 (shift, fast, before the shift round)
+     - overflow at the round's incremental route
+     - 0 (router)
+     - n/a
+     - `r21e_eco_trials.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -276,3 +296,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r19_eco_margin.rst: r19_eco_margin.rst
 .. _r20_r21_clean_runs.rst: r20_r21_clean_runs.rst
 .. _r21_signoff.rst: r21_signoff.rst
+.. _r21e_eco_trials.rst: r21e_eco_trials.rst

@@ -71,10 +71,10 @@ Causes
   224 fF net (sign-off's extraction) to a buffer 257 um south, with 0.86 ns
   of slew. The func ECO round saw it at -0.31 ns, and ``repair_timing``
   could not buffer the routed net (RSZ-0075 for this driver), resized 41
-  cells instead and then read the path as met. A resized cell's nets lose
-  their extracted wires in that session, so the repair trusted a view
-  without them. The flow's final timing report uses placement estimates and
-  read -0.096 ns.
+  cells instead and then read the path as met. It times the nets that it
+  changes with wire-load models (EST-0027), and which change read
+  optimistic was not traced. The flow's final timing report uses placement
+  estimates and read -0.096 ns.
 - ``fanout20926`` is one of 32 ``sg13g2_buf_1`` that the round's
   ``repair_design`` placed on 24 nets whose fanout it read as over 8.
   Sign-off reads none of those nets as over, since the resizer counts

@@ -359,10 +359,10 @@ global_route -start_incremental
 foreach corner $corners {
     eco_strengthen_drivers $corner ${to}_driver_$corner
 }
-# A cell that repair_timing resizes loses the extracted wires of its nets, so
-# its timing reads optimistic from then on (r21's comb_update path read met
-# here and missed by 0.33 ns at sign-off). Slow drivers are buffered first,
-# while every wire is still the extracted one, in passes until none is left.
+# repair_timing times the nets that it changes with wire-load models
+# (EST-0027), and r21's comb_update path read met here and missed by 0.33 ns
+# at sign-off. Slow drivers are buffered first, while every wire is still the
+# extracted one, in passes until none is left.
 # repair_design is not run. It counts antenna diodes as fanout, and the 32
 # unit buffers that it placed without wires drove up to 435 fF.
 if {$mode eq "func"} {

@@ -21,20 +21,19 @@ capacitance limit of one memory output pin by 1.2 fF. The core clock's skew is 1
 0.8 ns by the project's own script. r17 is the routed r11 layout (flow of commit 14983ab) taken
 through the ECO rounds of commit 830cc73.
 
-On the first clean-checkout layout
-(r16), the ECO round's detailed route stalled at the mouth of the west lane 0 channel, where both
-lane 0 memories' pins and the cells that the placer had put in the channel leave the column
-(r19). Two changes followed. The limits are taken 20% tight at global route, which left the
-ECO round 130 pins within 5% of a limit or over against 310, and its detailed route then converged
-in five passes (r20, run outside make after a stop at the incremental global route, since fixed);
-its antenna step then stopped on the congested guides that the round's global route had left
-(DRT-0352), and runs in a session of its own since. The middle rows of each lane channel are taken
-out, which removed the global-route overflow at that mouth; that layout routed clean in eight
-passes, and its ECO rounds' global routes had no overflow and their detailed routes were clean;
-`make signoff` in that clean checkout (commit 12baded, with the ECO script of a27271c taken by
-pull before the rounds) reached GDS in 3 h 24 min of stages (r21). It then stopped in the
-project's floorplan check on the routed database (fixed since), so its whole sign-off run is still
-to come. Every open item stands in
+The first clean-checkout layouts (r16 to r21) needed three changes before they routed: limits
+taken 20% tight at global route, the antenna step of each ECO round in a session of its own, and
+the middle rows of each lane channel taken out, which removed the global-route overflow at the
+west lane 0 channel mouth. `make signoff` in a clean checkout (commit 12baded, with the ECO
+script of a27271c) then reached GDS in 3 h 24 min of stages (r21). A whole `signoff` run on r21
+passed every layout, logic and function check and hold at every corner. It missed setup by
+0.332 ns at the slow corner behind one register with a 224 fF net, the capacitance limit of one
+buffer by 2.9 fF, and a buffer on `scan_out[6]` (r21s). The ECO round's `repair_timing` had read
+that path as met. It cannot buffer a routed net (RSZ-0075), and it times the nets that it changes
+with wire-load models (EST-0027). The func round now buffers slow drivers on failing paths and the output ports before
+`repair_timing`, drops `repair_design`, and lists capacitance pins within the margin. On r21's
+routed database that round left setup at -0.010 ns and, with the shift round, hold met and one
+memory output 2.1 fF over its limit (r21e). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
