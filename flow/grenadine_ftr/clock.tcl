@@ -34,6 +34,7 @@ set trunk [list \
 set clock_net [$clock_port getNet]
 set sinks [$clock_net getITerms]
 set nets [dict create source $clock_net]
+set planned {}
 foreach {name parent x y} $trunk {
     set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$name"]
     [$buffer findITerm A] connect [dict get $nets $parent]
@@ -43,6 +44,7 @@ foreach {name parent x y} $trunk {
     $buffer setLocation [flow::dbu $x] [flow::dbu $y]
     $buffer setPlacementStatus PLACED
     dict set nets $name $net
+    lappend planned $buffer $x $y
     puts [format "FLOW trunk %s at (%.1f, %.1f), fed by %s" $name $x $y $parent]
 }
 
@@ -92,13 +94,192 @@ foreach gate [flow::insts_of_master sg13g2_slgcp_1] {
 }
 puts "FLOW tree nets: [llength $tree_nets]"
 
+# CHANNELS
+# A channel is the gap between two memories stacked in one column. The builder
+# draws its branches straight over a memory and the router detours round it.
+# On r21 five nets of the comb update tree, and the net into its clock gate,
+# crossed the lower comb memory, and the 227 sinks behind them came out of
+# routing 0.25 to 0.54 ns later than the placed tree showed.
+# The sinks of each tree that lie in a channel are moved to a buffer at the
+# channel's end towards the spine, which gets a tree of its own.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A pin's place is the centre of its shapes, so a memory's clock pin is found
+# on the memory's pin edge and not at its origin.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [flow::um $x] [flow::um $y]]
+}
+
+set memory_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend memory_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {flow::um $value}]
+    }
+}
+set channels {}
+foreach lower $memory_boxes {
+    lassign $lower left - right bottom
+    set top {}
+    foreach upper $memory_boxes {
+        lassign $upper upper_left upper_bottom upper_right
+        set overlap [expr {min($right, $upper_right) - max($left, $upper_left)}]
+        if {$upper_bottom > $bottom && $overlap > 0.9 * min($right - $left, $upper_right - $upper_left)
+                && ($top eq "" || $upper_bottom < $top)} {
+            set top $upper_bottom
+        }
+    }
+    if {$top eq "" || $top - $bottom <= 2 * $macro_halo} {
+        continue
+    }
+    if {abs($right - $spine_x) < abs($left - $spine_x)} {
+        set mouth_x [expr {$right + $macro_halo}]
+    } else {
+        set mouth_x [expr {$left - $macro_halo}]
+    }
+    lappend channels [list $left $bottom $right $top $mouth_x [expr {($bottom + $top) / 2.0}]]
+    puts [format "FLOW channel x %.1f to %.1f, y %.1f to %.1f, mouth at x %.1f" $left $right $bottom $top $mouth_x]
+}
+
+# Memory clock pins sit on the memory's edge, just outside the channel box.
+set channel_master [[ord::get_db] findMaster sg13g2_buf_8]
+set channel_feeds {}
+set channel_count 0
+foreach name $tree_nets {
+    set net [$block findNet $name]
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    foreach channel $channels {
+        lassign $channel left bottom right top mouth_x mouth_y
+        if {$driver_x >= $left && $driver_x <= $right && $driver_y >= $bottom && $driver_y <= $top} {
+            continue
+        }
+        set inside {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_xy $iterm] x y
+            if {![$iterm isOutputSignal] && $x >= $left && $x <= $right
+                    && $y >= $bottom - $macro_halo && $y <= $top + $macro_halo} {
+                lappend inside $iterm
+            }
+        }
+        if {![llength $inside]} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $channel_master "clock_channel_[incr channel_count]"]
+        set channel_net [odb::dbNet_create $block "clock_channel_${channel_count}_net"]
+        $channel_net setSigType CLOCK
+        [$buffer findITerm X] connect $channel_net
+        $buffer setLocation [flow::dbu $mouth_x] [flow::dbu $mouth_y]
+        $buffer setPlacementStatus PLACED
+        foreach iterm $inside {
+            $iterm disconnect
+            $iterm connect $channel_net
+        }
+        lappend tree_nets [$channel_net getName]
+        lappend channel_feeds $buffer $net $mouth_x $mouth_y
+        lappend planned $buffer $mouth_x $mouth_y
+        puts "FLOW channel buffer [$buffer getName] takes [llength $inside] sinks of $name"
+    }
+}
+
+# A net whose sinks all moved to a channel gets no tree of its own.
+set built_nets {}
+foreach name $tree_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend built_nets $name
+            break
+        }
+    }
+}
+puts "FLOW tree nets with channels: [llength $built_nets]"
+
 # Leaves take at most eight sinks, the fanout limit of the IHP cells. At 100 um
 # between buffers the widest gated tree was twelve levels deep and reached
 # 3.07 ns; a buffer drives 250 um of Metal4 with little delay.
-clock_tree_synthesis -clk_nets [join $tree_nets] \
+clock_tree_synthesis -clk_nets [join $built_nets] \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -apply_ndr none
+
+# PLANNED BUFFERS
+# The builder moves the driver of each listed net to the centre of its sinks.
+# On r21 that put the top tap on the lower comb memory, legalised into the comb
+# channel at the end of 1,088 um of trunk, and it pulls a channel buffer into
+# its channel, away from its feed. Trunk and channel buffers go back to their
+# planned places.
+foreach {buffer x y} $planned {
+    $buffer setLocation [flow::dbu $x] [flow::dbu $y]
+}
+
+# CHANNEL FEEDS
+# Each channel buffer joins its parent's tree at the level where the channel's
+# sinks end as many buffers deep as the parent's own, through the buffer of
+# that level nearest to the channel's end. Levels count buffers below a net,
+# and stop at other channel buffers.
+proc tree_levels {net} {
+    set levels [list [list $net]]
+    set deepest 0
+    while {1} {
+        set next {}
+        foreach current [lindex $levels end] {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match clock_channel_* [$inst getName]]} {
+                    continue
+                }
+                if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                    set deepest [expr {[llength $levels] - 1}]
+                    continue
+                }
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                }
+            }
+        }
+        if {![llength $next]} {
+            break
+        }
+        lappend levels $next
+    }
+    return [list $deepest $levels]
+}
+
+foreach {buffer parent mouth_x mouth_y} $channel_feeds {
+    lassign [tree_levels $parent] parent_depth parent_levels
+    set channel_depth [lindex [tree_levels [[$buffer findITerm X] getNet]] 0]
+    set level [expr {max(0, min($parent_depth - $channel_depth - 1, [llength $parent_levels] - 1))}]
+    set feed {}
+    foreach net [lindex $parent_levels $level] {
+        lassign [iterm_xy [clock_driver $net]] x y
+        set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+        if {$feed eq "" || $distance < $feed_distance} {
+            set feed $net
+            set feed_distance $distance
+        }
+    }
+    [$buffer findITerm A] connect $feed
+    puts [format "FLOW channel buffer %s fed by %s, level %d of %d, %.0f um away" \
+        [$buffer getName] [$feed getName] $level $parent_depth $feed_distance]
+}
 repair_clock_nets
 
 # LANE INVERTERS
@@ -125,25 +306,6 @@ set far_group_size 60
 set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far_master [[ord::get_db] findMaster sg13g2_buf_4]
 set cleanup_count 0
-
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# A pin's place is the centre of its shapes, so a memory's clock pin is found
-# on the memory's pin edge and not at its origin.
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list [flow::um $x] [flow::um $y]]
-}
 
 proc is_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv|slgcp)} [[$inst getMaster] getName]]
@@ -250,7 +412,22 @@ estimate_parasitics -placement
 # Port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 flow::read_constraints func
-estimate_parasitics -placement
+
+# ROUTED ESTIMATE
+# The tree is balanced on a global route of the block, because the placement
+# estimate draws clock wires straight over the memories and at the resistance
+# of Metal4. On r21 the placed tree read 0.75 ns of core_clk skew, the routed
+# and extracted one 1.01 ns, and this estimate 1.02 ns. Layers and reserves
+# are those of the global route stage.
+proc route_estimate {} {
+    global_route -allow_congestion -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+route_estimate
 
 # LATENCY BALANCING
 # The builder balances each listed net on its own, so the gated branches and
@@ -397,7 +574,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     detailed_placement
-    estimate_parasitics -placement
+    route_estimate
 }
 set memory_arrivals [concat {*}[lmap branch [clock_branches core_clk] {
     if {[lindex $branch 2] ne "memory"} continue
@@ -406,6 +583,13 @@ set memory_arrivals [concat {*}[lmap branch [clock_branches core_clk] {
 puts [format "FLOW memory clock pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
 tee -file $reports/clock_trees.txt {report_clock_latency -include_internal_latency}
 tee -append -file $reports/clock_trees.txt {report_clock_skew -setup}
+
+# Repairs keep the placement estimate, as the hold stage does. The guides are
+# dropped, because the global route stage routes the block again.
+foreach net [$block getNets] {
+    $net clearGuides
+}
+estimate_parasitics -placement
 
 # SETUP
 repair_design -slew_margin 10 -cap_margin 10
