@@ -278,6 +278,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (router)
      - n/a
      - `r21e_eco_trials.rst`_
+   * - r24
+     - f51af76 (tree) from r21's chains database
+     - clock tree with channel buffers, global and detailed route under make
+     - -0.05 (global route)
+     - -0.05
+     - +0.02 (global route)
+     - 0
+     - 0 (router)
+     - 1.26 after global route
+     - `r24_clock_channels.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -297,3 +307,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r20_r21_clean_runs.rst: r20_r21_clean_runs.rst
 .. _r21_signoff.rst: r21_signoff.rst
 .. _r21e_eco_trials.rst: r21e_eco_trials.rst
+.. _r24_clock_channels.rst: r24_clock_channels.rst
