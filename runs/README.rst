@@ -278,6 +278,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (router)
      - n/a
      - `r21e_eco_trials.rst`_
+   * - r23
+     - a434b8d, e10afbe (ECO)
+     - clean checkout: ``make signoff`` to GDS, whole ``signoff`` run and own checks
+     - -0.024 (3 endpoints)
+     - -0.048
+     - +0.052 (shift, fast)
+     - 0
+     - 0 (deck)
+     - 1.28
+     - `r23_clean_signoff.rst`_
    * - r24
      - f51af76 (tree) from r21's chains database
      - clock tree with channel buffers, global and detailed route under make
@@ -307,4 +317,5 @@ estimate in tracks, area is standard cells in mm2.
 .. _r20_r21_clean_runs.rst: r20_r21_clean_runs.rst
 .. _r21_signoff.rst: r21_signoff.rst
 .. _r21e_eco_trials.rst: r21e_eco_trials.rst
+.. _r23_clean_signoff.rst: r23_clean_signoff.rst
 .. _r24_clock_channels.rst: r24_clock_channels.rst
