@@ -298,6 +298,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (router)
      - 1.26 after global route
      - `r24_clock_channels.rst`_
+   * - r24s
+     - f51af76 (make signoff in r24's build)
+     - ECO rounds, GDS and whole ``signoff`` run: every check passed, failures only on stale pending rows and ``record``
+     - met (whole run)
+     - 0
+     - +0.048 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.27
+     - `r24_clock_channels.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

@@ -82,9 +82,39 @@ One branch link is still blocked by a memory (the lane 2 derotator root,
 20 um inside the east column), and some channel feeds are long (765 um for
 the lane 1 derotator).
 
+Whole run
+---------
+
+r24 then ran ``make signoff OWN_CORES=6`` at f51af76, whose ECO script is
+e10afbe's with one comment changed. The func round picked 185 pins (133
+nets, 25 resized drivers, 108 driver buffers), 5 port buffers, 17 slow
+drivers (16 buffered) and 30 hold buffers. Its incremental global route
+overflowed (GRT-0115), and its detailed route was clean after five passes
+(2,878, 161, 127, 1, 0; 2,092 s). The shift round added 3 driver fixes and
+7 hold buffers (2,007 s). The whole run's verdict lines, from that checkout,
+whose pending file and ``signoff.csv`` still held r17's rows:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+     fail pending/*: nothing fails under the pending row grenadine_ftr:electrical: remove the row
+   FAIL  slack        42 of 43 items passed
+     fail pending/*: nothing fails under the pending row grenadine_ftr:slack: remove the row
+   SIGNOFF FAIL grenadine_ftr (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+``record`` failed on two figures, because that checkout's ``signoff.csv``
+held r17's (hold -0.250 ns, wire 5.09 m). Setup is met at every corner in both modes, hold by +0.048 ns at the fast
+corner, and no pin is over a limit. Every other check passed, DRC included.
+Its figures are power 41.2 mW, static IR drop 0.11% (1.33 mV), wire length 4.91 m
+and 0 router or DRC violations. ``lock`` was not applicable in that
+checkout, which lies outside the project folder. The pending rows are
+removed since, and a whole run from the project folder with them removed
+has not been made.
+
 Not checked
 -----------
 
-The tree stage's third balancing round still added 7 buffers, and the state
+The project's own checks on r24's final database had not finished when this
+record was written. The tree stage's third balancing round still added 7 buffers, and the state
 after it is not measured again. The tree stage database grew from 51 to
 61 MB with the routing guides cleared, and the reason was not found.

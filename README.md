@@ -7,18 +7,22 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Routed layout of run r23](runs/layout.png)
+![Routed layout of run r24](runs/layout.png)
 
 The design is **not signed off**. The RTL, model and bench are complete at full size and pass
 `signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
 eight scan chains starting on `core_clk`, balanced clock trees, repair and a `shift` hold stage on
 the global routes, detailed route with antenna rounds, and two ECO rounds on extracted parasitics
-that buffer slow and long nets at their drivers and repair timing. The layout of record is r23,
-built by `make signoff` in a clean checkout. Its whole `signoff` run passed every layout, logic
-and function check (routing, LVS, DRC, antennas, grid, power and IR drop, gatesim, equivalence,
-RTL match, structure, crossings, electrical) and hold at every corner in both modes. It missed
-setup by 0.024 ns on three endpoints of one comb update multiplier path at the slow corner. The
-core clock's skew is 0.99 ns against 0.8 ns by the project's own script.
+that buffer slow and long nets at their drivers and repair timing. The layout of record is r24, built
+by make with the current flow from r21's scan-chain database. Its whole `signoff` run met setup
+and hold at every corner in both modes and passed every layout, logic and function check
+(routing, LVS, DRC, antennas, grid, power and IR drop, gatesim, equivalence, RTL match,
+structure, crossings, electrical). It failed only on the two pending rows that the earlier
+layouts had left, which are removed since, and a whole run from the project folder without them
+has not been made. r23, built by `make signoff` in a clean checkout before the clock tree
+change, missed setup by 0.024 ns on three endpoints in its whole run. The core clock's skew is
+0.83 ns against 0.8 ns in r24 (routed, before the ECO rounds) and 0.99 ns in r23 by the
+project's own script.
 
 r21, the first clean-checkout layout to reach GDS, missed setup by 0.332 ns behind one register
 with a 224 fF net, the capacitance limit of one buffer by 2.9 fF, and a buffer on `scan_out[6]`
@@ -28,7 +32,7 @@ buffer a routed net (RSZ-0075), and it times the nets that it changes with wire-
 `repair_timing`, drops `repair_design`, and lists capacitance pins within the margin (r21e, r23).
 Since r23 the core clock tree keeps its branches out of the memories with a buffer at each
 channel's mouth, which brought the routed core_clk skew from 1.014 to 0.831 ns on r21's placement
-(r24). No whole run has been made with that tree yet. Every open item stands in
+(r24), and r24's whole run above uses that tree. Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
 gave them.
 
@@ -39,24 +43,24 @@ gave them.
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | -0.024 ns on 3 endpoints in func at the slow corner, met elsewhere (whole run) | r23 |
-| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.052 ns (shift, fast; whole run) | r23 |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24, r23 |
+| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24 |
 | Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.80 ns and 0.23 ns worst lane (routed, own script) | r23 |
 | core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.83 ns and 0.99 ns (routed, own script); 2.50 ns and 0.83 ns with the channel buffers (routed, before the ECO rounds) | r23, r24 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.61 ns and 0.02 ns (routed, own script) | r23 |
 | Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.521 ns worst, 0.078 ns spread (12 buses, routed layout) | r23, own script |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r23 |
-| Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r23 |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24 |
+| Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r24 |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
-| Static IR drop per rail | 3% | 0.27% on VSS (3.26 mV), 0.11% on VDD, at 41.4 mW from the workload | r23 |
+| Static IR drop per rail | 3% | 0.11% worst rail (1.33 mV), at 41.2 mW from the workload | r24 |
 | Cells | about 31,000 (locked ceiling 62,000) | 85,458 at synthesis | r01 |
 | Coverage, lines and branches | 90% | 98.6% and 97.9% | r15 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r15 |
 | Bench CPU time, eleven runs together | 40 s | 27.3 s | r15 |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r23 |
-| Antennas | none | none | r23 |
-| DRC | clean, no waiver | clean (kit deck; density not checked) | r23 |
-| LVS | clean | matched | r23 |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r24 |
+| Antennas | none | none | r24 |
+| DRC | clean, no waiver | clean (kit deck; density not checked) | r24 |
+| LVS | clean | matched | r24 |
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
