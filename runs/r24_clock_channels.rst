@@ -114,7 +114,10 @@ has not been made.
 Not checked
 -----------
 
-The project's own checks on r24's final database had not finished when this
-record was written. The tree stage's third balancing round still added 7 buffers, and the state
+The project's own checks on r24's final database, run by the make target:
+four-state check and scan shift PASS, clock trees FAIL at func slow
+(core_clk 1.668 to 2.490 ns, skew 0.823 ns). The Gray-bus, GDS and bench
+figure checks had not finished when this record was written. The tree
+stage's third balancing round still added 7 buffers, and the state
 after it is not measured again. The tree stage database grew from 51 to
 61 MB with the routing guides cleared, and the reason was not found.

@@ -21,8 +21,7 @@ structure, crossings, electrical). It failed only on the two pending rows that t
 layouts had left, which are removed since, and a whole run from the project folder without them
 has not been made. r23, built by `make signoff` in a clean checkout before the clock tree
 change, missed setup by 0.024 ns on three endpoints in its whole run. The core clock's skew is
-0.83 ns against 0.8 ns in r24 (routed, before the ECO rounds) and 0.99 ns in r23 by the
-project's own script.
+0.82 ns against 0.8 ns in r24 and 0.99 ns in r23 by the project's own script.
 
 r21, the first clean-checkout layout to reach GDS, missed setup by 0.332 ns behind one register
 with a 224 fF net, the capacitance limit of one buffer by 2.9 fF, and a buffer on `scan_out[6]`
@@ -46,7 +45,7 @@ gave them.
 | core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24, r23 |
 | Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24 |
 | Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.80 ns and 0.23 ns worst lane (routed, own script) | r23 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.83 ns and 0.99 ns (routed, own script); 2.50 ns and 0.83 ns with the channel buffers (routed, before the ECO rounds) | r23, r24 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.49 ns and 0.82 ns (final database, own script); r23 2.83 ns and 0.99 ns | r24, r23 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.61 ns and 0.02 ns (routed, own script) | r23 |
 | Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.521 ns worst, 0.078 ns spread (12 buses, routed layout) | r23, own script |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24 |
