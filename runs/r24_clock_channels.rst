@@ -116,8 +116,8 @@ Not checked
 
 The project's own checks on r24's final database, run by the make target:
 four-state check and scan shift PASS, clock trees FAIL at func slow
-(core_clk 1.668 to 2.490 ns, skew 0.823 ns). The Gray-bus, GDS and bench
-figure checks had not finished when this record was written. The tree
+(core_clk 1.668 to 2.490 ns, skew 0.823 ns); Gray buses (12, worst 0.519 ns,
+spread 0.067 ns), GDS and bench figures PASS. The tree
 stage's third balancing round still added 7 buffers, and the state
 after it is not measured again. The tree stage database grew from 51 to
 61 MB with the routing guides cleared, and the reason was not found.

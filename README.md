@@ -47,7 +47,7 @@ gave them.
 | Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.80 ns and 0.23 ns worst lane (routed, own script) | r23 |
 | core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.49 ns and 0.82 ns (final database, own script); r23 2.83 ns and 0.99 ns | r24, r23 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.61 ns and 0.02 ns (routed, own script) | r23 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.521 ns worst, 0.078 ns spread (12 buses, routed layout) | r23, own script |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.519 ns worst, 0.067 ns spread (12 buses, final layout) | r24, own script |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24 |
 | Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r24 |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
