@@ -226,6 +226,38 @@ foreach {buffer x y} $planned {
     $buffer setLocation [flow::dbu $x] [flow::dbu $y]
 }
 
+# The builder can also drop a tree buffer into a channel whose loads lie
+# beyond the memories. On r24 the lane 2 derotator root sat 15 um inside the
+# east column, and its link to the leaves below crossed a capture memory. Such
+# a buffer moves to the channel's mouth.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set x [flow::um $x]
+    set y [flow::um $y]
+    foreach channel $channels {
+        lassign $channel left bottom right top mouth_x
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+            continue
+        }
+        set outside 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            lassign [iterm_xy $iterm] load_x load_y
+            if {$load_x >= $left && $load_x <= $right
+                    && ($load_y < $bottom - $macro_halo || $load_y > $top + $macro_halo)} {
+                set outside 1
+            }
+        }
+        if {$outside} {
+            $inst setLocation [flow::dbu $mouth_x] [flow::dbu $y]
+            puts [format "FLOW tree buffer %s moved from (%.1f, %.1f) to the channel mouth" [$inst getName] $x $y]
+        }
+        break
+    }
+}
+
 # CHANNEL FEEDS
 # Each channel buffer joins its parent's tree at the level where the channel's
 # sinks end as many buffers deep as the parent's own, through the buffer of
@@ -434,9 +466,9 @@ route_estimate
 # the leaves that hang straight from the trunk taps reach their registers up to
 # 1.8 ns apart. Every branch that starts early gets a chain of buffers at its
 # root: at the clock pin of its gate, or between a tap tree's leaf net and its
-# registers. A buffer is first taken as 0.12 ns, and two more rounds take up
+# registers. A buffer is first taken as 0.12 ns, and three more rounds take up
 # what that estimate leaves.
-set clock_window 0.5
+set clock_window 0.45
 set clock_delay_buffer sg13g2_buf_2
 set clock_delay_estimate 0.12
 set sink_pins {}
@@ -458,6 +490,9 @@ proc branch_arrivals {net} {
             set master [get_property [get_lib_cells -of_objects $cell] name]
             if {[dict exists $::sink_pins [get_full_name $load]] || ![regexp {^sg13g2_(buf|inv|slgcp)} $master]} {
                 lappend arrivals [get_property $load arrival_max_rise]
+                if {[dict exists $::read_captures [get_full_name $load]]} {
+                    set ::branch_reads 1
+                }
                 continue
             }
             foreach output [get_pins -of_objects $cell -filter "direction==output"] {
@@ -479,15 +514,16 @@ proc clock_branches {port} {
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set registers {}
-        set memories {}
         foreach load [tree_loads $net] {
             set cell [get_cells -of_objects $load]
             set master [get_property [get_lib_cells -of_objects $cell] name]
             if {[regexp {^sg13g2_slgcp} $master]} {
                 set gate_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-                lappend branches [list $load [branch_arrivals $gate_net] gate]
+                set ::branch_reads 0
+                set arrivals [branch_arrivals $gate_net]
+                lappend branches [list $load $arrivals gate $::branch_reads]
             } elseif {$master in $::macro_masters} {
-                lappend memories $load
+                lappend branches [list [list $load] [list [get_property $load arrival_max_rise]] memory 0]
             } elseif {[dict exists $::sink_pins [get_full_name $load]] || ![regexp {^sg13g2_(buf|inv)} $master]} {
                 lappend registers $load
             } else {
@@ -495,10 +531,13 @@ proc clock_branches {port} {
             }
         }
         if {[llength $registers]} {
-            lappend branches [list $registers [lmap pin $registers {get_property $pin arrival_max_rise}] register]
-        }
-        if {[llength $memories]} {
-            lappend branches [list $memories [lmap pin $memories {get_property $pin arrival_max_rise}] memory]
+            set reads 0
+            foreach pin $registers {
+                if {[dict exists $::read_captures [get_full_name $pin]]} {
+                    set reads 1
+                }
+            }
+            lappend branches [list $registers [lmap pin $registers {get_property $pin arrival_max_rise}] register $reads]
         }
     }
     return $branches
@@ -531,17 +570,65 @@ proc insert_delay {pins count} {
     }
 }
 
-# MEMORY LEAD
-# A memory's read takes 6.4 to 6.6 ns from its clock at the slow corner, of the
-# 8.51 ns period, while its address and data arrive with several ns to spare.
-# Memory clock pins are therefore balanced to a window that ends memory_lead
-# before the latest register, which the 0.8 ns skew limit over all sinks still
-# covers.
-set memory_lead 0.5
-set memory_window 0.2
+# MEMORY CLOCKS
+# A memory's read takes 6.4 to 6.8 ns from its clock at the slow corner, of the
+# 8.51 ns period, while its address, data and enables arrive with over 2 ns to
+# spare. Each memory clock pin is therefore delayed only as far as the slack of
+# its own read paths allows, less read_margin, and at most to the middle of the
+# register window. The branches that capture memory reads are balanced to the
+# top of the window, which gives the reads that time back. read_margin covers
+# the read slack lost between the tree estimate and the routed block, 0.11 ns
+# on r24's worst capture memory.
+set read_margin 0.15
+set capture_window 0.15
+set ::read_captures {}
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property [get_lib_cells -of_objects $inst] name] ni $macro_masters} {
+        continue
+    }
+    set read_paths [find_timing_paths -through [get_pins [get_full_name $inst]/*_DOUT*] -path_delay max \
+        -group_path_count 5000 -endpoint_path_count 1]
+    foreach endpoint [lmap path $read_paths {get_property $path endpoint}] {
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock==1"] {
+            dict set ::read_captures [get_full_name $clock_pin] 1
+        }
+    }
+}
+puts "FLOW registers that capture memory reads: [dict size $::read_captures]"
+
+proc read_slack {pin} {
+    set name [get_full_name $pin]
+    set port [string index [lindex [split $name /] end] 0]
+    set outputs [get_pins -quiet [file dirname $name]/${port}_DOUT*]
+    if {![llength $outputs]} {
+        return 1e9
+    }
+    set paths [find_timing_paths -through $outputs -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc report_sinks {label} {
+    set registers {}
+    set memories {}
+    foreach branch [clock_branches core_clk] {
+        if {[lindex $branch 2] eq "memory"} {
+            lappend memories {*}[lindex $branch 1]
+        } else {
+            lappend registers {*}[lindex $branch 1]
+        }
+    }
+    set all [concat $registers $memories]
+    puts [format "FLOW %s: core_clk registers %.3f to %.3f ns, memories %.3f to %.3f ns, skew %.3f ns" $label \
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
 
 set unit_delay $clock_delay_estimate
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set branches [clock_branches core_clk]
     set register_arrivals [concat {*}[lmap branch $branches {
         if {[lindex $branch 2] eq "memory"} continue
@@ -551,18 +638,20 @@ for {set round 1} {$round <= 3} {incr round} {
     set earliest [tcl::mathfunc::min {*}$register_arrivals]
     set added 0
     foreach branch $branches {
-        lassign $branch pins arrivals kind
-        if {$kind eq "memory"} {
-            set top [expr {$latest - $memory_lead}]
-            set floor [expr {$top - $memory_window}]
-        } else {
-            set top $latest
-            set floor [expr {$latest - $clock_window}]
-        }
+        lassign $branch pins arrivals kind reads
         set early [tcl::mathfunc::min {*}$arrivals]
         set late [tcl::mathfunc::max {*}$arrivals]
-        set delay [expr {min($floor - $early, $top - $late)}]
-        set count [expr {int(round($delay / $unit_delay))}]
+        if {$kind eq "memory"} {
+            set slack [read_slack [lindex $pins 0]]
+            set delay [expr {min($slack - $read_margin, $latest - $clock_window / 2.0 - $late)}]
+            set count [expr {max(0, int(floor($delay / $unit_delay)))}]
+            puts [format "FLOW memory %s at %.3f ns, read slack %.3f ns, %d buffers" \
+                [get_full_name [lindex $pins 0]] $early $slack $count]
+        } else {
+            set floor [expr {$latest - ($reads ? $capture_window : $clock_window)}]
+            set delay [expr {min($floor - $early, $latest - $late)}]
+            set count [expr {int(round($delay / $unit_delay))}]
+        }
         if {$count > 0} {
             insert_delay $pins $count
             incr added $count
@@ -576,11 +665,7 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     route_estimate
 }
-set memory_arrivals [concat {*}[lmap branch [clock_branches core_clk] {
-    if {[lindex $branch 2] ne "memory"} continue
-    lindex $branch 1
-}]]
-puts [format "FLOW memory clock pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
+report_sinks "tree after balancing"
 tee -file $reports/clock_trees.txt {report_clock_latency -include_internal_latency}
 tee -append -file $reports/clock_trees.txt {report_clock_skew -setup}
 
