@@ -54,8 +54,9 @@ foreach net [$block getNets] {
         break
     }
 }
-set spef $::env(OWN_SPEF_DIR)/$corner.spef
-if {[file exists $spef] && [file mtime $spef] >= [file mtime $layout]} {
+# Sign-off names each SPEF after its corner's full name (slow_1p08V_125C.spef).
+set spef [lindex [lsort [glob -nocomplain $::env(OWN_SPEF_DIR)/${corner}_*.spef]] 0]
+if {$spef ne "" && [file mtime $spef] >= [file mtime $layout]} {
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     sta::set_path_divider $divider
     read_spef $spef
