@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/grenadine_ftr.toml
 SIGNOFF_OUT := build/signoff/grenadine_ftr
 OWN_REPORTS := build/own
-OWN_CORES ?= 4
+OWN_CORES ?= 8
 # Extra options of the sign-off run, such as --record to write runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_LAYOUT ?= $(FLOW_BUILD)/final.odb

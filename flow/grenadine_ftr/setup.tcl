@@ -8,6 +8,12 @@ set capture_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set comb_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_masters [list $capture_master $comb_master]
 
+# THREADS
+# Results repeat exactly only at a fixed thread count. Detailed routing and
+# extraction take 14 of the machine's 15 cores, and the other stages 8.
+set flow_threads 8
+set route_threads 14
+
 # Liberty by corner: standard cells first, then each macro's view.
 set corners {slow fast}
 set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]

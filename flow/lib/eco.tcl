@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+set_thread_count $route_threads
 
 set mode $::env(FLOW_ECO_MODE)
 set from $::env(FLOW_ECO_FROM)

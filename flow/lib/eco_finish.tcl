@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+set_thread_count $route_threads
 
 # The end of an ECO round (eco.tcl), in a session of its own: antenna diodes,
 # fill and the final views of the routed database that the round wrote.

@@ -2,7 +2,7 @@ source $::env(FLOW_SETUP)
 
 set build $::env(FLOW_BUILD)
 set stage $::env(FLOW_EXTRACT_STAGE)
-set_thread_count 8
+set_thread_count $route_threads
 read_db $build/$stage.odb
 
 # EXTRACTION

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-set_thread_count 8
+set_thread_count $flow_threads
 
 namespace eval flow {}
 

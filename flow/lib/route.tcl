@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+set_thread_count $route_threads
 
 flow::load hold_groute
 read_guides $build/hold_groute.guide

@@ -102,7 +102,7 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLO
 | `make ci` | the test command of `.ci/run`: the bench, coverage and mutants through `signoff`, the flow to global placement with its checks, and `signoff --early` on the placed database |
 | `make flow` | the layout from synthesis to GDS, with timing of `func` and `shift` at both corners and the floorplan check |
 | `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the L on the overlap layer, Liberty and SPEF for each corner, netlist, SDC and GDS |
-| `make signoff` | `make flow`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, bench figures); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv, `OWN_CORES` sets the cores of the run (4) |
+| `make signoff` | `make flow`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, bench figures); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv, `OWN_CORES` sets the cores of the run (8) |
 | `make model` | the model's own checks and the case generator's comparison with `tests/cases/` |
 | `make bench` | `signoff run --only lock,design,bench` |
 
