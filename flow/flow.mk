@@ -53,7 +53,8 @@ INPUTS_eco_func := $(COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_finish.tcl $(FL
 INPUTS_final := $(COMMON) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_finish.tcl $(FLOW_LIB)/extract.tcl $(FLOW_SDC_shift)
 INPUTS_gds := $(FLOW_LIB)/stream_gds.py
 INPUTS_abstract := $(COMMON) $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/overlap_lef.py $(FLOW_SDC_func)
-INPUTS_views := $(COMMON) $(FLOW_LIB)/views.tcl $(FLOW_SDC_func)
+INPUTS_parasitics := $(COMMON) $(FLOW_LIB)/view_parasitics.tcl
+INPUTS_views := $(COMMON) $(FLOW_LIB)/views.tcl $(SDC)
 INPUTS_report := $(COMMON) $(FLOW_LIB)/report.tcl $(SDC)
 INPUTS_congestion := $(COMMON) $(FLOW_LIB)/congestion.tcl
 INPUTS_image := $(FLOW_LIB)/layout_image.py
@@ -148,22 +149,48 @@ $(FLOW_REPORTS)/layout.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/image.hash
 	$(call run_stage,image,$(PYTHON_EXE) $(FLOW_LIB)/layout_image.py)
 
 # HAND-OFF VIEWS
-# The abstract carries the L on the overlap layer. Each corner's timing model
-# and parasitics come from a session of their own.
+# The abstract carries the L on the overlap layer. Each corner's parasitics and
+# each mode's timing model at that corner come from a session of their own.
 FLOW_VIEWS := $(FLOW_BUILD)/views
+VIEW_THREADS ?= 3
+VIEW_OPENROAD := openroad -no_init -threads $(VIEW_THREADS) -exit
 VIEW_CORNERS := slow typ fast
+VIEW_MODELS := func_slow func_typ func_fast shift_slow shift_fast
+VIEW_FILES := $(FLOW_TOP).lef $(FLOW_TOP).v $(FLOW_TOP).pg.v $(FLOW_TOP).gds \
+	$(foreach model,$(VIEW_MODELS),$(FLOW_TOP)_$(model).lib) \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_TOP)_$(corner).spef) \
+	$(notdir $(SDC))
 
-$(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/abstract.hash
-	$(call run_stage,abstract,$(OPENROAD) $(FLOW_LIB)/abstract.tcl && $(PYTHON_EXE) $(FLOW_LIB)/overlap_lef.py)
+$(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP).pg.v &: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/abstract.hash
+	$(call run_stage,abstract,$(VIEW_OPENROAD) $(FLOW_LIB)/abstract.tcl && $(PYTHON_EXE) $(FLOW_LIB)/overlap_lef.py)
 
-$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/views.hash
-	$(call run_stage,views_$*,FLOW_CORNER=$* $(OPENROAD) $(FLOW_LIB)/views.tcl)
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/parasitics.hash
+	$(call run_stage,parasitics_$*,FLOW_CORNER=$* $(VIEW_OPENROAD) $(FLOW_LIB)/view_parasitics.tcl)
+
+define view_model
+$(FLOW_VIEWS)/$(FLOW_TOP)_$(1)_$(2).lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/views.hash $(FLOW_VIEWS)/$(FLOW_TOP)_$(2).spef
+	$$(call run_stage,views_$(1)_$(2),FLOW_VIEW_MODE=$(1) FLOW_CORNER=$(2) $$(VIEW_OPENROAD) $$(FLOW_LIB)/views.tcl)
+endef
+$(foreach model,$(VIEW_MODELS),$(eval $(call view_model,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
+
+$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: views
-views: $(FLOW_VIEWS)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib) $(FLOW_BUILD)/final.gds
-	cp $(SDC) $(FLOW_VIEWS)/
-	cp $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/$(FLOW_TOP).gds
-	@ls -l $(FLOW_VIEWS)
+views: $(addprefix $(FLOW_VIEWS)/,$(VIEW_FILES))
+	@ls -l $^
+
+# The released abstract and models are committed in views/, and sign-off
+# compares them with each new build.
+.PHONY: release-views
+release-views: $(FLOW_VIEWS)/$(FLOW_TOP).lef $(foreach model,$(VIEW_MODELS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(model).lib)
+	@mkdir -p views
+	cp $^ views/
 
 # FLOORPLAN CHECK
 # The check reads a layout that exists, and never builds one. The start stage

@@ -3,9 +3,8 @@ source $::env(FLOW_SETUP)
 set top $::env(FLOW_TOP)
 set build $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_VIEW_MODE)
 set views $build/views
-file mkdir $views
-set_thread_count 4
 
 # ONE CORNER
 # A view written with both corners loaded takes the slow clock-to-output at the
@@ -19,34 +18,31 @@ source $platform_dir/setRC.tcl
 
 # CONSTRAINTS
 # The driving cell would be counted into every arc of the model, so the
-# functional constraints are read without it.
-set file [open $::env(FLOW_SDC_func)]
+# mode's constraints are read without it.
+set file [open $::env(FLOW_SDC_$mode)]
 set lines [lmap line [split [read $file] \n] {expr {[regexp {^\s*set_driving_cell\s} $line] ? "" : $line}}]
 close $file
-set file [open $views/${top}_views_$corner.sdc w]
+set sdc $views/${top}_${mode}_${corner}_views.sdc
+set file [open $sdc w]
 puts $file [join $lines \n]
 close $file
 set ::clock_tree_built 1
-read_sdc $views/${top}_views_$corner.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+
+# The constraints run at the global level and set variables of their own (name,
+# in shift), so the paths below are formed again from the environment.
+set views $::env(FLOW_BUILD)/views
+set top $::env(FLOW_TOP)
+set corner $::env(FLOW_CORNER)
+set model ${top}_$::env(FLOW_VIEW_MODE)_$corner
+file delete $views/${model}_views.sdc
+
 # PARASITICS
-# The wires are extracted as in the flow's ECO rounds (extract.tcl): cut
-# resistances from the kit's layer table, and capacitance 12% over nominal at
-# the slow corner and 12% under it at the fast one. The typical corner keeps
-# nominal wires.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-array set cap_factor {slow 1.12 typ 1.0 fast 0.88}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
-write_spef $views/${top}_$corner.spef
+# The corner's own extraction, written by view_parasitics.tcl.
 read_spef $views/${top}_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-puts "FLOW views $corner: $views/${top}_$corner.lib, $views/${top}_$corner.spef"
-file delete $views/${top}_views_$corner.sdc
+write_timing_model -library_name $model -cell_name $top $views/$model.lib
+puts "FLOW views: $views/$model.lib"
