@@ -69,6 +69,34 @@ gray-bus:
 check-gds:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(OWN_GDS) --report $(OWN_REPORTS)/check_gds.txt
 
+# VIEWS
+# The hand-off views are read back as the chip top reads them. A part that
+# stops without its verdict line counts as failed.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_LAYOUT ?= $(FLOW_BUILD)/final.odb
+define views_session
+	rm -f $(OWN_REPORTS)/check_views_$(1).txt; \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_PART=$(2) VIEWS_CORNER=$(3) VIEWS_REPORT=$(OWN_REPORTS)/check_views_$(1).txt \
+	    openroad -no_init -threads 3 -exit scripts/check_views.tcl > $(OWN_REPORTS)/check_views_$(1).log 2>&1 || status=1; \
+	if [ -f $(OWN_REPORTS)/check_views_$(1).txt ]; then \
+	    cat $(OWN_REPORTS)/check_views_$(1).txt; \
+	else \
+	    tail -5 $(OWN_REPORTS)/check_views_$(1).log; echo "check-views $(1) stopped without a verdict"; status=1; \
+	fi;
+endef
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call views_session,abstract,abstract,) \
+	$(call views_session,netlist_slow,netlist,slow) \
+	$(call views_session,netlist_typ,netlist,typ) \
+	$(call views_session,netlist_fast,netlist,fast) \
+	$(call views_session,supplies,supplies,) \
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --report $(OWN_REPORTS)/check_views_gds.txt || status=1; \
+	exit $$status
+
 own-checks:
 	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
 
