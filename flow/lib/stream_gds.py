@@ -55,5 +55,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
 
-layout.write(os.path.join(build, "final.gds"))
+# The GDS is written without the time of writing, so that two builds of one
+# layout give the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, "final.gds"), save)
 print("FLOW gds: %d cells, %d layers, written to %s" % (layout.cells(), layout.layers(), os.path.join(build, "final.gds")))
