@@ -101,11 +101,13 @@ own-checks:
 	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
 
 # SIGN-OFF
-# The layout is rebuilt to GDS, then sign-off and the project's checks all run,
-# and the target fails if any of them failed.
+# The layout is rebuilt to GDS with its hand-off views, then sign-off and the
+# project's checks all run, and the target fails if any of them failed. The
+# views come first because sign-off compares the committed ones with them.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow
+	$(MAKE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(OWN_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

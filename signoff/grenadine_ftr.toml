@@ -86,3 +86,27 @@ reason = "response FIFO words, read by the hclk side only below the synchronised
 scheme = "qualified"
 from = ["g_lane[*].u_lane_rx.entries"]
 reason = "elastic buffer words, read by the core only below the synchronised Gray write pointer"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr.lef"
+built = "$flow/views/grenadine_ftr.lef"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr_func_slow.lib"
+built = "$flow/views/grenadine_ftr_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr_func_typ.lib"
+built = "$flow/views/grenadine_ftr_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr_func_fast.lib"
+built = "$flow/views/grenadine_ftr_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr_shift_slow.lib"
+built = "$flow/views/grenadine_ftr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/grenadine_ftr_shift_fast.lib"
+built = "$flow/views/grenadine_ftr_shift_fast.lib"
