@@ -95,7 +95,13 @@ check-views:
 	$(call views_session,netlist_fast,netlist,fast) \
 	$(call views_session,supplies,supplies,) \
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --report $(OWN_REPORTS)/check_views_gds.txt || status=1; \
+	python3 scripts/pin_order.py --lef $(VIEWS_DIR)/$(FLOW_TOP).lef --check || status=1; \
 	exit $$status
+
+# The pin order in the integration notes is generated from the released abstract.
+.PHONY: pin-order
+pin-order:
+	python3 scripts/pin_order.py --lef views/$(FLOW_TOP).lef --output doc/pin_order.rst
 
 own-checks:
 	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
