@@ -106,6 +106,30 @@ pin-order:
 own-checks:
 	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
 
+# VIEW TIMING
+# The block's Liberty model in a wrapper top against the flat block with
+# sign-off's parasitics, port by port, one corner a session.
+VIEW_TIMING_SPEF_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+VIEW_TIMING_SPEF_fast := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+define view_timing_session
+	rm -f $(OWN_REPORTS)/view_timing_$(1)_$(2).tsv; \
+	TIMING_SIDE=$(1) TIMING_CORNER=$(2) OWN_REPORTS=$(OWN_REPORTS) TIMING_LAYOUT=$(OWN_LAYOUT) TIMING_SPEF=$(VIEW_TIMING_SPEF_$(2)) \
+	TIMING_MODEL=views/$(FLOW_TOP)_func_$(2).lib TIMING_ABSTRACT=views/$(FLOW_TOP).lef \
+	    openroad -no_init -threads 3 -exit scripts/view_timing.tcl > $(OWN_REPORTS)/view_timing_$(1)_$(2).log 2>&1 || status=1; \
+	tail -1 $(OWN_REPORTS)/view_timing_$(1)_$(2).log;
+endef
+
+.PHONY: view-timing
+view-timing:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call view_timing_session,flat,slow) \
+	$(call view_timing_session,model,slow) \
+	$(call view_timing_session,flat,fast) \
+	$(call view_timing_session,model,fast) \
+	python3 scripts/view_timing_table.py --reports $(OWN_REPORTS) --report $(OWN_REPORTS)/view_timing.txt || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # The layout is rebuilt to GDS with its hand-off views, then sign-off and the
 # project's checks all run, and the target fails if any of them failed. The
