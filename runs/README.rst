@@ -308,6 +308,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.27
      - `r24_clock_channels.rst`_
+   * - r25
+     - 8cd5bce (views of r24's final database)
+     - hand-off views, read back, models timed in a wrapper top against the flat block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.27 (r24)
+     - `r25_views.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -329,3 +339,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r21e_eco_trials.rst: r21e_eco_trials.rst
 .. _r23_clean_signoff.rst: r23_clean_signoff.rst
 .. _r24_clock_channels.rst: r24_clock_channels.rst
+.. _r25_views.rst: r25_views.rst
