@@ -1,108 +1,314 @@
 Grenadine-FTR integration notes
 ===============================
 
-These notes are for the chip top. They say what the block needs from its surroundings and what
-the block hands over. The ports and their behaviour are in ``interface.rst``, the floorplan and
-clocking in ``plan.rst``.
+Grenadine-FTR is hardened flat as ``grenadine_ftr``, a hard block with an L-shaped outline. Its
+bounding box is 2,550 by 2,140 um, and the notch at x 1,750 to 2,550 um and y 1,440 to 2,140 um
+holds the search block. These notes are for the chip top. They say what the block hands over and
+what it needs from its surroundings. The ports and their behaviour are specified in the interface
+(Grenadine-FTR interface, section Ports), and the floorplan and clocking in the specification
+(Grenadine-FTR block plan, sections Floorplan and Clocks and modes). The layout of record is run
+r24, and the views below were built from it in run r25.
 
 Hand-off views
 --------------
 
-The block is hardened flat as ``grenadine_ftr`` and handed over as these views, all built by
-``make`` from the repository.
+``make views`` builds every view from the final database into ``build/flow/views/``. The abstract
+and the timing models are also committed in ``views/``, and every whole sign-off run checks that
+they equal a new build. The GDS, the netlists and the SPEF files are built, never committed. Two
+builds of one layout give the same bytes in every view.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - State
+     - Contents
    * - Layout
-     - ``build/flow/final.gds``
-     - built by ``make flow`` once routing is in the flow
-   * - Abstract with the L by its overlap geometry and the pin order
-     - ``build/views/grenadine_ftr.lef``
-     - not built yet
-   * - Timing views, one session per corner
-     - ``build/views/grenadine_ftr_{slow,typ,fast}.lib``
-     - not built yet
+     - ``grenadine_ftr.gds``
+     - the block with fill cells, pins labelled on each metal's text layer
+   * - Abstract
+     - ``grenadine_ftr.lef`` (committed)
+     - the L on the overlap layer, obstructions, signal and supply pins, the pin order
+   * - Timing models, ``func``
+     - ``grenadine_ftr_func_{slow,typ,fast}.lib`` (committed)
+     - one corner a session, written without the input driving cell
+   * - Timing models, ``shift``
+     - ``grenadine_ftr_shift_{slow,fast}.lib`` (committed)
+     - as above, from ``constraints/shift.sdc``
    * - Netlist
-     - ``build/flow/final.v``
-     - built with the layout
+     - ``grenadine_ftr.v``
+     - for timing and equivalence
+   * - Netlist with supplies
+     - ``grenadine_ftr.pg.v``
+     - every supply pin joined to ``VDD`` or ``VSS``, for the chip's LVS
    * - Parasitics
-     - from ``signoff``'s extraction
-     - not built yet
-   * - Constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - committed
+     - ``grenadine_ftr_{slow,typ,fast}.spef``
+     - extracted in a session of their own, capacitance 12% over and under nominal at slow and fast
+   * - Boundary constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the block's port budgets by mode (they source the sign-off command's SDC helper)
 
-We write each timing view in an OpenROAD session with one corner loaded and from an SDC
-without ``set_driving_cell``, because a session with several corners gives every view the slow
-corner's clock-to-output and hides hold misses at the top.
+``make check-views`` reads every view back as the top does and fails on any mismatch between the
+abstract, the GDS labels and the database, on a pin without timing arcs, and on a connected net
+without parasitics.
 
-Outline and pins
-----------------
+The models are estimates for planning. They carry no on-chip variation, so they read the
+``core_clk`` inputs up to 0.39 ns better and the outputs up to 0.13 ns worse than the flat block at
+the slow corner (0.15 and 0.05 ns at fast, run r25). The chip's sign-off must time the block flat
+from the netlist and the SPEF files (``read_spef -path`` with the instance name). A top that plans
+with the models keeps 0.4 ns of margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16 ns
+at fast. The models list ``VDD`` and ``VSS`` as plain inputs without arcs. The reset bound on
+``core_rst_n`` is not carried by the models, and is met inside the block with 1.09 ns to spare.
 
-The outline is an L, the bounding box less a notch at the northeast corner where the search
-block sits. The abstract gives the L by an OVERLAP shape, so the top can place the search
-block into the notch. The notch holds no rows, no cells, no grid and no wires of ours. The pin
-edges are:
+Outline and what the top leaves alone
+-------------------------------------
 
-* South edge: the four lanes (lanes 0 and 1 under the west column, 2 and 3 under the east
-  column), ``core_clk``, ``core_rst_n`` and the test pins under the spine.
-* West edge: the AHB-Lite slave beside the register block.
-* Notch south edge: the SSB handoff, near the inner corner.
-* Notch west edge: the report.
+The abstract gives the L by two rectangles on the overlap layer (x 0 to 2,550 by y 0 to 1,440 um,
+and x 0 to 1,750 by y 1,440 to 2,140 um), so that the search block can be placed into the notch.
+The same two rectangles obstruct Metal1 to Metal5. The top must leave alone:
 
-The outline is set again from the synthesised area for a starting utilisation of 53% over the
-L, and is fixed at RTL freeze. The current figures are in ``plan.rst``.
+* The notch, which belongs to the search block. The block has no rows, cells, grid or wires there.
+* Metal1 to Metal5 over the L, which the block uses for its signals and its grid.
+* TopMetal1 over the L, where only the block's supply straps lie. The abstract does not obstruct
+  the space between the straps, but the block's grid was planned with that layer to itself.
 
-Clocks and resets
------------------
+TopMetal2 belongs to the chip. The block draws nothing on TopMetal2 or TopVia2, so the chip's
+TopMetal2 spacing rule (TM2.bR) has no shape of ours to meet.
 
-.. list-table::
+The grid's shapes end slightly outside the box. The TopMetal1 straps reach 0.63 um below the south
+edge and 0.11 um above the north edge, the Metal1 rails 0.22 um below the south edge, and the
+n-well of the cells on the west edge 0.24 um past it. The top must keep its own shapes
+on those layers clear of these ends.
+
+Pins
+----
+
+Signal pins sit on the edge of their group, 0.2 um wide and 1 um deep. Pins on the south edge and
+the notch's south edge are on Metal2, pins on the west edge and the notch's west edge on Metal3.
+
+* South edge: the four lanes (lanes 0 and 1 under the west column, lanes 2 and 3 under the east
+  column), and ``core_clk``, ``core_rst_n`` and the test pins under the spine.
+* West edge: the AHB-Lite slave with ``hclk`` and ``hresetn``.
+* Notch south edge (y 1,440 um): the SSB handoff, from the inner corner.
+* Notch west edge (x 1,750 um): the report.
+
+The six clock pins are marked ``USE CLOCK`` in the abstract. The tables below list every signal
+pin by edge, in order along the edge, as generated from the released abstract.
+
+.. include:: pin_order.rst
+
+Clocks
+------
+
+Each clock enters at one pin, and the block's trees are built and balanced inside it. The top
+brings each clock to its pin and allows for the insertion below when it balances its own trees
+against the block. The models give the insertion from the pin with an ideal edge and without
+derates. Sign-off's mean arrival at the registers counts from the clock's source with the input
+driver and the 5% derates, and is the figure that the port budgets count from.
+
+.. list-table:: Clock insertion (ns)
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Insertion and skew targets
-     - What the top must do
-   * - ``rx_clk0`` to ``rx_clk3``
-     - 30.72 MHz, both edges
-     - 1.5 ns and 0.5 ns
-     - route each lane's forwarded clock from its pad to its pin, matched to its data
+     - Models, slow
+     - Models, typical
+     - Models, fast
+     - Mean arrival at the registers, slow and fast
    * - ``core_clk``
-     - 117.5 MHz
-     - 3.0 ns and 0.8 ns
-     - drive from the board clock pad; balance against the search block if they share it
+     - 1.573 to 2.404
+     - 0.993 to 1.519
+     - 0.675 to 1.008
+     - 2.086, 0.878
    * - ``hclk``
-     - 50 MHz
-     - 2.7 ns and 0.8 ns
-     - drive from the fabric, asynchronous to ``core_clk``
+     - 0.419 to 0.435
+     - 0.273 to 0.286
+     - 0.191 to 0.202
+     - 0.582, 0.242
+   * - ``rx_clk0``
+     - 0.413 to 0.640
+     - 0.264 to 0.403
+     - 0.181 to 0.266
+     - 0.550, 0.229
+   * - ``rx_clk1``
+     - 0.420 to 0.671
+     - 0.268 to 0.420
+     - 0.184 to 0.278
+     - 0.579, 0.239
+   * - ``rx_clk2``
+     - 0.416 to 0.635
+     - 0.266 to 0.401
+     - 0.182 to 0.265
+     - 0.569, 0.235
+   * - ``rx_clk3``
+     - 0.422 to 0.623
+     - 0.270 to 0.392
+     - 0.185 to 0.258
+     - 0.566, 0.234
 
-The three kinds of clock are asynchronous in ``func``. In ``shift`` the tester drives all six
-from one 25 MHz source and the top must time them as one group. ``hresetn`` must be released on
-an ``hclk`` edge, as the fabric does. ``core_rst_n`` is asynchronous and must stay low for at
-least 100 ns, ``hresetn`` for at least four ``hclk`` cycles.
+On r24's final database the project's own tree script reads ``core_clk`` at 1.668 to 2.490 ns
+(skew 0.823 ns against the specification's 0.8 ns, an open item), ``hclk`` at 0.581 to 0.597 ns and
+the lane clocks at 0.546 to 0.796 ns (slow corner, nominal wires). The memory clock pins are the
+earliest ``core_clk`` sinks by design, 0.5 to 0.7 ns ahead of the latest register.
 
-The handoff and the report are timed with 3.4 ns outside the block on each side, against the
-mean arrival of ``core_clk`` at the port registers. The top's ``core_clk`` tree therefore has to
-reach the search block's port registers within the same skew budget as ours.
+The three kinds of clock are asynchronous to each other in ``func``. Each lane clock is forwarded
+with its lane's data and must reach its pin matched to that data. ``core_clk`` comes from the board
+clock pad and is shared with the search block, and ``hclk`` comes from the chip fabric. In
+``shift`` the tester drives all six clocks from one 25 MHz source, and the top must time them as one
+group.
 
-A handoff must fall in the placement zone that ``interface.rst`` gives, so that arming never
-lands inside the lanes' window span. The search block knows the slot timing and can meet it.
+Port budgets
+------------
 
-Power
------
+Every input is timed with an ``sg13g2_buf_4`` driving it and every output with 20 fF of load. The
+budgets of ``func`` are below. In ``shift`` every port has 10.0 ns of input or output delay against
+the mean arrival of its own clock (the lanes' ``rx_clkL``, the AHB ports' ``hclk``, all others
+``core_clk``) in the 40 ns tester period.
 
-The block's supply pins are its TopMetal1 straps (``VDD``, ``VSS``). The chip's TopMetal2 grid
-crosses them and connects by vias; the block draws nothing on TopMetal2. The static IR-drop
-limit of 3% per rail is shared between the chip grid and the block, because their drops add;
-the block's own share is reported by ``signoff`` with the block fed at its TopMetal1 pins.
+.. list-table:: Port budgets in func (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Counted from
+   * - ``laneL_iq``, ``laneL_strobe``
+     - ``rx_clkL``, both edges
+     - input delay 1.5 to 13.276 from each edge
+     - the clock pin
+   * - AHB inputs, ``hresetn``
+     - ``hclk``
+     - input delay 0 to 10.0
+     - the mean arrival at the registers
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - output delay 0 to 10.0
+     - the mean arrival at the registers
+   * - handoff and report inputs
+     - ``core_clk``
+     - input delay 0 to 3.4
+     - the mean arrival at the registers
+   * - ``ssb_ready``, report outputs
+     - ``core_clk``
+     - output delay 0 to 3.4
+     - the mean arrival at the registers
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - ``core_clk``
+     - input delay 0 to 4.255, with ``test_mode`` and ``scan_en`` held at 0
+     - the mean arrival at the registers
+   * - ``scan_out``
+     - none in ``func``
+     - false path, read only in ``shift``
+     -
+   * - ``core_rst_n``
+     - asynchronous
+     - at most 4.0 from the pin to the first synchroniser stage, hold not checked
+     - the pin
+
+A budget counted from the mean arrival means that the neighbour's registers see the clock at the
+same time as the block's. The search block shares ``core_clk``, so the top's tree must reach the
+search block's port registers with the block's mean insertion (2.086 ns at slow, 0.878 ns at fast)
+within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.1 ns
+short of hold at slow in run r25. The AHB budgets are large because the bus controller is far away.
+
+Resets
+------
+
+The reset rules are specified in the block plan (Grenadine-FTR block plan, section Resets). For the
+top:
+
+* ``core_rst_n`` is asynchronous and must stay low for at least 100 ns. The block synchronises it
+  to each clock. The core asserts and releases its reset on ``core_clk`` edges, and each lane
+  asserts at once and releases on its own clock.
+* ``hresetn`` must be released on an ``hclk`` edge, as the fabric does, and must stay low for at
+  least 4 ``hclk`` cycles (80 ns). The ``hclk`` domain uses it directly and times it as an ``hclk``
+  input.
+* While the core is in reset, ``ssb_ready`` and ``rpt_valid`` are low. While the register port is
+  in reset, the AHB slave answers every transfer with the two-cycle ERROR response and drops
+  writes.
+* In ``test_mode`` every reset synchroniser passes its input straight through, so that shift does
+  not reset flops. ``test_mode`` must be 0 in ``func``.
 
 Scan
 ----
 
-Eight chains are stitched by location, ``scan_in[k]`` to ``scan_out[k]``, with a lockup latch at
-each change of clock or polarity. ``test_mode`` bypasses every reset synchroniser and
-``scan_en`` forces every clock gate on. In ``func`` both must be held low.
+Full scan is stitched by location into eight chains, ``scan_in[k]`` to ``scan_out[k]``. Every chain
+starts on ``core_clk`` flops, so each scan input is timed against ``core_clk`` in both modes.
+
+.. list-table:: Scan chains in r24
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+     - Shift cycles from ``scan_in`` to ``scan_out``
+   * - 0
+     - 892
+     - 1
+     - 892
+   * - 1 to 4
+     - 892 each
+     - 2 each
+     - 891
+   * - 5 to 7
+     - 891 each
+     - none
+     - 891
+
+A lockup latch (``sg13g2_dllrq_1``) sits at each change of clock or clock edge inside a chain, and
+no chain ends on a synchroniser's first stage. In ``shift``, ``scan_en`` and ``test_mode`` are held
+at 1 and all six clocks run from one 25 MHz source, so one load takes 36 us. ``scan_en`` forces
+every clock gate on. In ``func`` both must be held at 0.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps, 2.2 um wide, 34 for ``VDD`` (x 50.3 um and every
+75.6 um) and 34 for ``VSS`` (x 12.5 um and every 75.6 um). East of x 1,750 um they stop at y
+1,438.36 um, below the notch. The chip's TopMetal2 grid crosses them and joins them by TopVia2,
+with a macro grid that only connects (``add_pdn_connect``).
+
+The static IR-drop limit of 3% per rail is shared between the chip and the block, because their
+drops add. In r24's sign-off run, with the block fed at its TopMetal1 pins and 41.2 mW from the
+workload, the block used 0.111% on ``VSS`` and 0.087% on ``VDD``. The chip has the rest, 2.889% and
+2.913%, for its own grid, bumps and pads.
+
+Metal fill and density
+----------------------
+
+The block is delivered with filler cells in every free site and no metal fill. Metal density and
+fill belong to the chip top, because the density rules are judged over windows that span the block
+edge and the chip's own wiring, and the chip's fill pass covers the whole die at once. The block's
+DRC therefore runs without the density rules. The chip's DRC with fill is the one that judges them.
+
+Crossings at the ports
+----------------------
+
+The top's clock-domain crossing check sees the ports as below. Every crossing inside the block
+ends on a synchroniser or on a word held still by a Gray pointer, and is covered by the block's own
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Domain inside the block
+     - What the top sees
+   * - ``laneL_iq``, ``laneL_strobe``
+     - ``rx_clkL`` (capture flops at the pins)
+     - synchronous to the lane's forwarded clock. The top must not retime them on another clock.
+   * - AHB inputs and outputs, ``hresetn``
+     - ``hclk``
+     - synchronous to the fabric's ``hclk``
+   * - handoff and report
+     - ``core_clk`` (port registers at the pins)
+     - synchronous to the shared ``core_clk``, so the search block needs no synchroniser
+   * - ``core_rst_n``
+     - asynchronous, into the reset synchronisers of the core, each lane and each side of the
+       register port
+     - an asynchronous reset input. The block synchronises it.
+   * - ``test_mode``, ``scan_en``
+     - static in ``func``
+     - constants in ``func``, ``core_clk`` inputs in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - chain ends, ``core_clk`` at ``scan_in``, any clock at ``scan_out``
+     - used in ``shift`` only, where all clocks are one group
