@@ -2,9 +2,9 @@ Grenadine-FTR design review
 ===========================
 
 Each row is a concrete case that breaks the plan as it first stood, worked through step by step.
-The fix column gives what ``doc/plan.rst`` and ``doc/interface.rst`` now specify, or the reason
-why nothing changes. Bench runs are named by their ``+test`` plusarg, and the cases they play are
-in ``tests/cases/``.
+The fix column gives what the block plan and the interface (Grenadine-FTR block plan, Grenadine-FTR
+interface) now specify, or the reason why nothing changes. Bench runs are named by their ``+test``
+plusarg, and the cases they play are in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ in ``tests/cases/``.
        or symbol 8, which ``SYMBOLS`` selects, and the report is noise.
      - low
      - None. The reset values are placeholders, and software programs the windows for the cell
-       before it sets ``CTRL.enable`` (software note in ``doc/interface.rst``).
+       before it sets ``CTRL.enable`` (Grenadine-FTR interface, section Registers, software notes).
      - Each bench case programs ``WIN0`` and ``WIN1``.
    * - R21
      - The core side of the register port took ``hresetn`` from its pin. The pin carries the
@@ -201,7 +201,7 @@ in ``tests/cases/``.
      - medium
      - ``hresetn`` crosses from an ``hclk`` register that it clears at once and that releases on
        the next ``hclk`` edge.
-     - Placed timing (``runs/r02_first_placement.rst``); ``test=reset_ahb`` for R3 and R5.
+     - Placed timing (run r02's record); ``test=reset_ahb`` for R3 and R5.
    * - R22
      - In test mode the reset synchronisers pass their inputs through. ``lane_hold`` and the
        registered ``hresetn`` are scan flops on those inputs, so shifting a 1 through

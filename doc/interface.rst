@@ -5,7 +5,8 @@ The block meets its surroundings at four lane receivers and the clock, reset and
 south edge, an AHB-Lite slave on the west edge, and the SSB handoff and the report on the two
 inner edges of the notch. The core-side ports of the handoff, the report and the AHB slave are
 registered next to their pins, and every output comes from a flop. The numeric rules behind the
-report and the comb words are in ``doc/plan.rst``.
+report and the comb words are in the block plan (Grenadine-FTR block plan, sections Numerics and
+Comb update).
 
 Ports
 -----
@@ -135,7 +136,8 @@ Each lane carries one complex sample per period of its clock. I and the strobe a
 the rising edge, and Q around the following falling edge. The strobe is high for the first sample
 of each frame and low otherwise. The four lane clocks are asynchronous to each other and to the
 core, and a lane clock may stop and restart at any time. The block recovers without software (see
-the presence rules in ``doc/plan.rst``) and shows each lane's state in ``STATUS``.
+the presence rules in Grenadine-FTR block plan, section Lanes, presence and deskew) and shows
+each lane's state in ``STATUS``.
 
 SSB handoff
 -----------
@@ -416,8 +418,8 @@ Software notes:
   next occasion loads the estimates afresh. Without the clear, tones that the previous occasions
   did not write are averaged onto stale or uninitialised words. Lowering ``TONES`` needs no clear,
   because the IFFT reads zeros above the tone count.
-* ``COMB_DATA`` returns comb word (lane, tone) in the layout that ``doc/plan.rst`` gives for the
-  comb memory.
+* ``COMB_DATA`` returns comb word (lane, tone) in the layout that the block plan gives for the
+  comb memory (Grenadine-FTR block plan, section Comb update).
 
 Where requests meet
 -------------------
