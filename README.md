@@ -63,7 +63,12 @@ gave them.
 
 The 31,000-cell figure of the requirements is an estimate. The design's flip-flops alone
 (7,133) exceed what the estimate allowed, and the locked limit of 62,000 cells is a ceiling set
-at twice the estimate, so the outline follows the measured area. The view steps have run on the routed r17 database (r18, stages called one by one); `make views` itself has not yet run on a routed database that make built.
+at twice the estimate, so the outline follows the measured area.
+
+`make views` has built the hand-off views of r24 (r25). They read back clean, two builds give the
+same bytes, and the released abstract and Liberty models are committed in `views/`. The models
+carry no on-chip variation, so the chip's sign-off times the block flat from its netlist and SPEF.
+The integration notes give the pin order, the clock insertion and the port budgets for the top.
 
 ## RTL freeze
 
@@ -96,6 +101,9 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLO
 | `make flow` | the layout from synthesis to GDS, with timing of `func` and `shift` at both corners and the floorplan check |
 | `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the L on the overlap layer, Liberty for `func` at three corners and `shift` at two, SPEF for each corner, netlist with and without supplies, SDC and GDS |
 | `make release-views` | copies the abstract and the Liberty models into `views/` to be committed |
+| `make check-views` | reads every view back as the chip top does (abstract, GDS labels, models, netlists, SPEF) and checks the pin order in the integration notes |
+| `make view-timing` | times each `func` model in a wrapper top against the flat block with sign-off's SPEF, port by port at slow and fast |
+| `make pin-order` | writes the pin order by edge from the released abstract into `doc/pin_order.rst` |
 | `make signoff` | `make flow`, `make views`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, bench figures); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv, `OWN_CORES` sets the cores of the run (4) |
 | `make model` | the model's own checks and the case generator's comparison with `tests/cases/` |
 | `make bench` | `signoff run --only lock,design,bench` |
