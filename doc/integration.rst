@@ -46,7 +46,7 @@ builds of one layout give the same bytes in every view.
      - extracted in a session of their own, capacitance 12% over and under nominal at slow and fast
    * - Boundary constraints
      - ``func.sdc``, ``shift.sdc``
-     - the block's port budgets by mode (they source the sign-off command's SDC helper)
+     - the block's port budgets by mode (they source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``)
 
 ``make check-views`` reads every view back as the top does and fails on any mismatch between the
 abstract, the GDS labels and the database, on a pin without timing arcs, and on a connected net
