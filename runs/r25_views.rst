@@ -262,10 +262,17 @@ Every difference over 50 ps has one of these causes:
   at slow), the paths and the capture clock inside the block. With the
   derates taken out of both sides, the handoff, report and scan inputs and
   outputs agreed within 32 ps, the AHB inputs and lanes within 46 ps, and the
-  AHB outputs within 62 ps (slow). About half of the lane inputs' 70 ps of
-  hold is derate. We did not trace the rest, nor the AHB outputs' 62 ps. Both
-  are clocked from pins with a slow edge in the flat reading (0.09 to 0.14 ns
-  of slew), and the model's checks are scalars that do not follow it.
+  AHB outputs within 62 ps (slow).
+- The clock pin's edge. The models are written without the input driving
+  cell, so each tree starts from an ideal edge at the pin, and their arcs do
+  not depend on the slew there. In the flat block the ``sg13g2_buf_4`` gives
+  ``hclk`` a 0.136 ns edge into a first buffer that drives 0.198 pF, and
+  ``rx_clk0`` a 0.089 ns edge into the lane inverter. With the derates taken
+  out, the model's shortest ``hrdata[0]`` arc is 1.013 ns against 1.067 ns
+  from the pin in the flat block, and its ``lane0_iq[0]`` hold check 0.097 ns
+  against 0.127 ns. This is the rest of the AHB outputs' 86 ps and of the
+  lane inputs' 70 ps of hold. Writing the models with the driving cell would
+  count its delay into every arc instead, so the views keep the ideal edge.
 - The reset bound. ``core_rst_n`` is bounded by ``set_max_delay 4.0
   -ignore_clock_latency``. A Liberty check subtracts the capture clock's
   insertion, which that bound ignores, so the model reads the bound looser by
@@ -278,9 +285,9 @@ What failed or went unchecked
 
 - The ``shift`` and typical models were built and read back, but not timed
   against the flat block.
-- The models carry no OCV and no clock pin slew. They are estimates for
-  planning, and the chip's sign-off must time the block flat from the netlist
-  and SPEF.
+- The models carry no OCV and take an ideal edge at the clock pins. They are
+  estimates for planning, and the chip's sign-off must time the block flat
+  from the netlist and SPEF.
 - The models list ``VDD`` and ``VSS`` as plain inputs without arcs.
 - Sign-off read the 1P memory's Liberty from the platform's copy, which
   differs from the kit's in one line, and the views and the flat sessions
