@@ -55,7 +55,8 @@ without parasitics.
 The models are estimates for planning. They carry no on-chip variation, so they read the
 ``core_clk`` inputs up to 0.39 ns better and the outputs up to 0.13 ns worse than the flat block at
 the slow corner (0.15 and 0.05 ns at fast, run r25). They also take an ideal edge at each clock
-pin, which reads the ``hclk`` and lane ports 30 to 60 ps better than the flat block. The chip's sign-off must time the block flat
+pin, which moves the ``hclk`` and lane port figures by 30 to 60 ps against the flat block, in
+either direction. The chip's sign-off must time the block flat
 from the netlist and the SPEF files (``read_spef -path`` with the instance name). A top that plans
 with the models keeps 0.4 ns of margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16 ns
 at fast. The models list ``VDD`` and ``VSS`` as plain inputs without arcs. The reset bound on
