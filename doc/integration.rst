@@ -56,11 +56,11 @@ The models are estimates for planning. They carry no on-chip variation, so they 
 ``core_clk`` inputs up to 0.39 ns better and the outputs up to 0.13 ns worse than the flat block at
 the slow corner (0.15 and 0.05 ns at fast, run r25). They also take an ideal edge at each clock
 pin, which moves the ``hclk`` and lane port figures by 30 to 60 ps against the flat block, in
-either direction. The chip's sign-off must time the block flat
-from the netlist and the SPEF files (``read_spef -path`` with the instance name). A top that plans
-with the models keeps 0.4 ns of margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16 ns
-at fast. The models list ``VDD`` and ``VSS`` as plain inputs without arcs. The reset bound on
-``core_rst_n`` is not carried by the models, and is met inside the block with 1.09 ns to spare.
+either direction. The chip's sign-off must time the block flat from the netlist and the SPEF files
+(``read_spef -path`` with the instance name). A top that plans with the models keeps 0.4 ns of
+margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16 ns at fast. The models list ``VDD``
+and ``VSS`` as plain inputs without arcs. The reset bound on ``core_rst_n`` is not carried by the
+models, and is met inside the block with 1.09 ns to spare.
 
 Outline and what the top leaves alone
 -------------------------------------
@@ -77,10 +77,10 @@ The same two rectangles obstruct Metal1 to Metal5. The top must leave alone:
 TopMetal2 belongs to the chip. The block draws nothing on TopMetal2 or TopVia2, so the chip's
 TopMetal2 spacing rule (TM2.bR) has no shape of ours to meet.
 
-The grid's shapes end slightly outside the box. The TopMetal1 straps reach 0.63 um below the south
-edge and 0.11 um above the north edge, the Metal1 rails 0.22 um below the south edge, and the
-n-well of the cells on the west edge 0.24 um past it. The top must keep its own shapes
-on those layers clear of these ends.
+A few shapes end slightly outside the box. The TopMetal1 straps reach 0.63 um below the south edge
+and 0.11 um above the north edge, the Metal1 rails 0.22 um below the south edge, and the n-well of
+the cells on the west edge 0.24 um past it. The top must keep its own shapes on those layers clear
+of these ends.
 
 Pins
 ----
