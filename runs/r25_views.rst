@@ -278,7 +278,8 @@ Every difference over 50 ps has one of these causes:
   insertion, which that bound ignores, so the model reads the bound looser by
   the insertion of the synchroniser's clock (setup arcs of 0.769 ns to
   ``core_clk`` and 2.168 ns to ``hclk``, against 2.91 ns of path and setup
-  time to the core synchroniser in the flat block). The flat figure, 1.090 ns, is the one to use.
+  time to the core synchroniser in the flat block). The flat figure, 1.090
+  ns, is the one to use.
 
 What failed or went unchecked
 -----------------------------
@@ -290,8 +291,8 @@ What failed or went unchecked
   from the netlist and SPEF.
 - The models list ``VDD`` and ``VSS`` as plain inputs without arcs.
 - Sign-off read the 1P memory's Liberty from the platform's copy, which
-  differs from the kit's in one line, and the views and the flat sessions
-  read the kit's.
+  differs from the kit's in one line (a pin's capacitance limit), and the
+  views and the flat sessions read the kit's.
 - The whole ``signoff`` run was not made on this checkout. Its ``rebuilt``
   check alone (``--only rebuilt``) passed, 6 of 6.
 - No chip-level LVS or DRC was run with the block's views.
