@@ -69,15 +69,75 @@ gray-bus:
 check-gds:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(OWN_GDS) --report $(OWN_REPORTS)/check_gds.txt
 
+# VIEWS
+# The hand-off views are read back as the chip top reads them. A part that
+# stops without its verdict line counts as failed.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_LAYOUT ?= $(FLOW_BUILD)/final.odb
+define views_session
+	rm -f $(OWN_REPORTS)/check_views_$(1).txt; \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_PART=$(2) VIEWS_CORNER=$(3) VIEWS_REPORT=$(OWN_REPORTS)/check_views_$(1).txt \
+	    openroad -no_init -threads 3 -exit scripts/check_views.tcl > $(OWN_REPORTS)/check_views_$(1).log 2>&1 || status=1; \
+	if [ -f $(OWN_REPORTS)/check_views_$(1).txt ]; then \
+	    cat $(OWN_REPORTS)/check_views_$(1).txt; \
+	else \
+	    tail -5 $(OWN_REPORTS)/check_views_$(1).log; echo "check-views $(1) stopped without a verdict"; status=1; \
+	fi;
+endef
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call views_session,abstract,abstract,) \
+	$(call views_session,netlist_slow,netlist,slow) \
+	$(call views_session,netlist_typ,netlist,typ) \
+	$(call views_session,netlist_fast,netlist,fast) \
+	$(call views_session,supplies,supplies,) \
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --report $(OWN_REPORTS)/check_views_gds.txt || status=1; \
+	python3 scripts/pin_order.py --lef $(VIEWS_DIR)/$(FLOW_TOP).lef --check || status=1; \
+	exit $$status
+
+# The pin order in the integration notes is generated from the released abstract.
+.PHONY: pin-order
+pin-order:
+	python3 scripts/pin_order.py --lef views/$(FLOW_TOP).lef --output doc/pin_order.rst
+
 own-checks:
 	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
 
+# VIEW TIMING
+# The block's Liberty model in a wrapper top against the flat block with
+# sign-off's parasitics, port by port, one corner a session.
+VIEW_TIMING_SPEF_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+VIEW_TIMING_SPEF_fast := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+define view_timing_session
+	rm -f $(OWN_REPORTS)/view_timing_$(1)_$(2).tsv; \
+	TIMING_SIDE=$(1) TIMING_CORNER=$(2) OWN_REPORTS=$(OWN_REPORTS) TIMING_LAYOUT=$(OWN_LAYOUT) TIMING_SPEF=$(VIEW_TIMING_SPEF_$(2)) \
+	TIMING_MODEL=views/$(FLOW_TOP)_func_$(2).lib TIMING_ABSTRACT=views/$(FLOW_TOP).lef \
+	    openroad -no_init -threads 3 -exit scripts/view_timing.tcl > $(OWN_REPORTS)/view_timing_$(1)_$(2).log 2>&1 || status=1; \
+	tail -1 $(OWN_REPORTS)/view_timing_$(1)_$(2).log;
+endef
+
+.PHONY: view-timing
+view-timing:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	$(call view_timing_session,flat,slow) \
+	$(call view_timing_session,model,slow) \
+	$(call view_timing_session,flat,fast) \
+	$(call view_timing_session,model,fast) \
+	python3 scripts/view_timing_table.py --reports $(OWN_REPORTS) --report $(OWN_REPORTS)/view_timing.txt || status=1; \
+	exit $$status
+
 # SIGN-OFF
-# The layout is rebuilt to GDS, then sign-off and the project's checks all run,
-# and the target fails if any of them failed.
+# The layout is rebuilt to GDS with its hand-off views, then sign-off and the
+# project's checks all run, and the target fails if any of them failed. The
+# views come first because sign-off compares the committed ones with them.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow
+	$(MAKE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(OWN_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
