@@ -209,4 +209,53 @@ plusarg, and the cases they play are in ``tests/cases/``.
        A shift simulation lost 455 to 457 bits in three chains.
      - medium
      - Test mode masks both flops off the reset inputs. Functional mode is unchanged.
-     - Scan shift simulation (``make scan-sim``), not yet run on the flow's stitched netlist.
+     - Scan shift simulation (``make scan-sim``) on the final netlist of each whole run.
+   * - R23
+     - The core tree placed every memory clock pin 0.5 to 0.7 ns ahead of the latest register and
+       every register branch in a 0.5 ns window. That spent 0.7 of the 0.8 ns skew limit at the
+       tree stage, and routing added 0.05 to 0.5 ns (r21 to r24). Yet the capture memories' read
+       registers sat low in the window, only 0.1 to 0.3 ns behind their memories.
+     - high
+     - Each memory clock is delayed by its own read slack less 0.15 ns, the read registers are
+       balanced to the top 0.15 ns of a 0.45 ns window, and the tree is measured again after the
+       last balancing round (Grenadine-FTR block plan, section Clock trees).
+     - Tree-stage skew in the cts log, and the clock-tree script on the final database with
+       sign-off's parasitics (run r26).
+   * - R24
+     - The project's clock-tree and Gray-bus scripts looked for sign-off's SPEF as ``slow.spef``,
+       found none, and fell back to an extraction at nominal RC. r24's core_clk skew read 0.823 ns
+       that way and 0.872 ns with sign-off's parasitics.
+     - medium
+     - The scripts take sign-off's SPEF by its corner's full name.
+     - ``make clock-tree`` prints the SPEF it read (run r26).
+   * - R25
+     - Setup closed by tens of picoseconds after the ECO round. The comb update's conjugate
+       multiplier straddles the lower comb memory: its operand registers sit in the comb channel
+       and its logic south of the memory, so the operand nets run round the memory (0.66 to
+       0.82 ns on the worst path of r23 and r24).
+     - medium
+     - Open. A placement region at the comb channel's east mouth holds the multiplier there, but
+       with the current tree it raised the tree-stage insertion to 3.16 ns and the skew to 0.85 ns
+       (trial on r24's netlist). A register stage in the multiplier is the fallback.
+     - Worst 50 setup paths by unit at global route, before the ECO and at sign-off (run r26).
+   * - R26
+     - A whole ``make signoff`` took about five hours (r23: 13,402 s of stages and 4,594 s of
+       sign-off), longer than is safe to finish in one working session.
+     - medium
+     - Detailed routing, extraction and the ECO rounds run on 14 threads and the other stages on
+       8, pinned in the flow's settings, and sign-off runs with 8 jobs.
+     - Stage times of run r26.
+   * - R27
+     - The pending list held a row for the cell estimate, under which no check failed. The
+       requirements' estimate of about 31,000 cells came before the RTL, and synthesis gave
+       85,456.
+     - low
+     - The row is removed. The planned size is taken from the first synthesis (Grenadine-FTR block
+       plan, section Area), and the README gives it with the reason.
+     - ``signoff`` fails on a pending row under which nothing fails.
+   * - R28
+     - DRC ran without the density rules, which read as a skipped check.
+     - low
+     - The block is delivered with filler cells and no metal fill, because density and fill belong
+       to the chip top. The README and the integration notes say so.
+     - None at block level. The chip top's DRC runs the density rules.
