@@ -318,6 +318,46 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - 1.27 (r24)
      - `r25_views.rst`_
+   * - r24p
+     - bd90f08 (whole run of r24's final layout from the project folder)
+     - ``signoff`` with ``--record``: SIGNOFF PASS, lock applied
+     - met (whole run)
+     - 0
+     - +0.048 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.27
+     - `r24p_project_signoff.rst`_
+   * - r24 repeat
+     - fb4dc42 (make signoff from an empty build folder)
+     - stopped in detailed routing; synthesis to shift hold at global route equal to r24 byte for byte
+     - -0.05 (global route)
+     - -0.05
+     - +0.02 (global route)
+     - 0
+     - n/a
+     - 1.27
+     - `r26_memory_clocks.rst`_
+   * - r26
+     - bd90f08 (make signoff from an empty build folder)
+     - memory clocks by read slack; tree-stage skew 0.584 ns; detailed routing converged slowly
+     - 0.00 (global route)
+     - 0
+     - +0.02 (global route)
+     - 0
+     - n/a
+     - 1.28 (global route)
+     - `r26_memory_clocks.rst`_
+   * - r26t
+     - aac3ede plus a placement region for the comb multiplier (trial)
+     - global route, stopped: tree 2.310 to 3.159 ns, -4.93 ns before repair
+     - -4.93 (before repair)
+     - -298
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r26_memory_clocks.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -340,3 +380,5 @@ estimate in tracks, area is standard cells in mm2.
 .. _r23_clean_signoff.rst: r23_clean_signoff.rst
 .. _r24_clock_channels.rst: r24_clock_channels.rst
 .. _r25_views.rst: r25_views.rst
+.. _r24p_project_signoff.rst: r24p_project_signoff.rst
+.. _r26_memory_clocks.rst: r26_memory_clocks.rst

@@ -9,31 +9,33 @@ to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG
 
 ![Routed layout of run r24](runs/layout.png)
 
-The design is **not signed off**. The RTL, model and bench are complete at full size and pass
-`signoff`'s bench, coverage and mutant checks. The layout goes through make from synthesis to GDS:
-eight scan chains starting on `core_clk`, balanced clock trees, repair and a `shift` hold stage on
-the global routes, detailed route with antenna rounds, and two ECO rounds on extracted parasitics
-that buffer slow and long nets at their drivers and repair timing. The layout of record is r24, built
-by make with the current flow from r21's scan-chain database. Its whole `signoff` run met setup
-and hold at every corner in both modes and passed every layout, logic and function check
-(routing, LVS, DRC, antennas, grid, power and IR drop, gatesim, equivalence, RTL match,
-structure, crossings, electrical). It failed only on the two pending rows that the earlier
-layouts had left, which are removed since, and a whole run from the project folder without them
-has not been made. r23, built by `make signoff` in a clean checkout before the clock tree
-change, missed setup by 0.024 ns on three endpoints in its whole run. The core clock's skew is
-0.82 ns against 0.8 ns in r24 and 0.99 ns in r23 by the project's own script.
+`signoff` gives **SIGNOFF PASS** on r24, the layout of record, in a whole run from the project
+folder with the locked limits compared (r24p, commit bd90f08). Setup and hold are met at every
+corner in both modes (hold +0.048 ns at the fast corner), no pin is over a limit, and routing,
+LVS, DRC, antennas, grid, power, IR drop, gatesim, equivalence, RTL match, structure and
+crossings pass. The design is still **not signed off against every target**. The core clock's
+skew is 0.872 ns against 0.8 ns by the project's clock-tree script with sign-off's parasitics,
+and r24 was built from an earlier run's scan-chain database rather than from an empty build
+folder. A clean build of the same flow (r24 repeat) matched r24 byte for byte up to global route
+and was stopped at detailed routing.
 
-r21, the first clean-checkout layout to reach GDS, missed setup by 0.332 ns behind one register
-with a 224 fF net, the capacitance limit of one buffer by 2.9 fF, and a buffer on `scan_out[6]`
-in its whole run (r21s). Its ECO round's `repair_timing` had read that path as met. It cannot
-buffer a routed net (RSZ-0075), and it times the nets that it changes with wire-load models
-(EST-0027). The func round now buffers slow drivers on failing paths and the output ports before
-`repair_timing`, drops `repair_design`, and lists capacitance pins within the margin (r21e, r23).
-Since r23 the core clock tree keeps its branches out of the memories with a buffer at each
-channel's mouth, which brought the routed core_clk skew from 1.014 to 0.831 ns on r21's placement
-(r24), and r24's whole run above uses that tree. Every open item stands in
-[signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
-gave them.
+The RTL, model and bench are complete at full size and pass `signoff`'s bench, coverage and
+mutant checks. The layout goes through make from synthesis to GDS: eight scan chains starting on
+`core_clk`, balanced clock trees, repair and a `shift` hold stage on the global routes, detailed
+route with antenna rounds, and two ECO rounds on extracted parasitics that buffer slow and long
+nets at their drivers and repair timing. The hand-off views of r24 are built by `make views`,
+read back and released in `views/` (r25).
+
+The skew is set by the memory clocks. The capture memories were clocked up to 0.74 ns ahead of
+the latest register, while their reads, which end in registers clocked early, had only 0.03 to
+0.71 ns of slack. Since aac3ede the tree delays each memory clock by its own read slack less
+0.15 ns and balances the read registers to the top of a 0.45 ns window. On r24's placement that
+gave 0.584 ns of skew at the tree stage against 0.732 ns, and met setup at global route (r26).
+r26, a clean `make signoff` of that flow, converged slowly in detailed routing and had not
+reached sign-off when this was written. The comb update's multiplier, which straddles the lower
+comb memory, leads the setup paths of every run, and a placement region for it broke the clock
+tree in a trial (r26t). Every open item stands in [signoff/pending](signoff/pending). Figures
+below name the run in [runs/](runs/README.rst) that gave them.
 
 ## Targets and results
 
@@ -42,24 +44,25 @@ gave them.
 | Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24, r23 |
-| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.80 ns and 0.23 ns worst lane (routed, own script) | r23 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.49 ns and 0.82 ns (final database, own script); r23 2.83 ns and 0.99 ns | r24, r23 |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.61 ns and 0.02 ns (routed, own script) | r23 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.519 ns worst, 0.067 ns spread (12 buses, final layout) | r24, own script |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24 |
-| Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r24 |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24p, r23 |
+| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24p |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.25 ns worst lane (final database, own script with sign-off's SPEF) | r24p |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.58 ns and 0.87 ns (final database, own script with sign-off's SPEF); 0.584 ns skew at the tree stage of r26 | r24p, r26 |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.62 ns and 0.02 ns (final database, own script with sign-off's SPEF) | r24p |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.528 ns worst, 0.069 ns spread (12 buses, final layout, sign-off's SPEF) | r24p, own script |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24p |
+| Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r24p |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
-| Static IR drop per rail | 3% | 0.11% worst rail (1.33 mV), at 41.2 mW from the workload | r24 |
-| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 79,796 (85,456 at synthesis, 7,133 flops) | r24 |
-| Coverage, lines and branches | 90% | 98.6% and 97.9% | r15 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r15 |
+| Static IR drop per rail | 3% | 0.11% worst rail (1.33 mV), at 41.2 mW from the workload | r24p |
+| Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r24p |
+| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 79,796 (85,456 at synthesis, 7,133 flops) | r24p |
+| Coverage, lines and branches | 90% | 98.6% and 97.9% | r24p |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r24p |
 | Bench CPU time, eleven runs together | 40 s | 27.3 s | r15 |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r24 |
-| Antennas | none | none | r24 |
-| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r24 |
-| LVS | clean | matched | r24 |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r24p |
+| Antennas | none | none | r24p |
+| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r24p |
+| LVS | clean | matched | r24p |
 
 The requirements' first estimate of about 31,000 cells came before the RTL. The first synthesis
 gave 85,456 cells, 79,796 of them without buffers and ties, and 7,133 flops, and the planned size
