@@ -60,8 +60,12 @@ which read sign-off's SPEF):
   pass. With the nominal-RC extraction that the scripts used before, the
   same database read 0.823 ns.
 - Gray buses: 12 found, worst 0.528 ns, spread 0.069 ns, PASS.
-- Four-state check, scan shift, GDS and bench figures passed on r24 under
-  its own ``make signoff`` (r24s) and were not run again.
+- Four-state check (X CHECK PASS), scan shift through the eight chains
+  (0 bits wrong), GDS (no TopMetal2 shape, nothing in the notch) and bench
+  figures (deskew error 0 samples, latency spread 0.891 cycles) PASS, run by
+  the make targets on r24's final files and this run's report.
+- The floorplan check of r24's own flow run (31 of 31, utilisation over the
+  L among them) was not run again.
 
 Build
 -----
