@@ -340,7 +340,7 @@ estimate in tracks, area is standard cells in mm2.
      - `r26_memory_clocks.rst`_
    * - r26
      - bd90f08 (make signoff from an empty build folder)
-     - memory clocks by read slack; tree-stage skew 0.584 ns; detailed routing converged slowly
+     - memory clocks by read slack; tree-stage skew 0.584 ns; detailed routing still at 3 violations after 46 passes
      - 0.00 (global route)
      - 0
      - +0.02 (global route)

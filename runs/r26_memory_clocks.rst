@@ -104,11 +104,13 @@ scan-chain database, byte for byte):
      - 1,720
 
 Detailed routing converged slowly. The first pass left 24,126 violations
-against 17,877 on r24, and the count fell to 17 only after 14 passes and
-to 6 at the 30th, against 0 after 6 passes on r24. Where the remaining
-violations sit was not read in this run. The delay chains of the memory
-clock pins, now 5 to 11 buffers each at the pin edge of each memory, are the
-first suspect.
+against 17,877 on r24, and the count fell to 17 only after 14 passes, to 6
+at the 30th and to 3 at the 36th, against 0 after 6 passes on r24. The
+router still held 3 violations in its 46th pass, each stubborn-tile pass
+taking up to 25 minutes on one thread, when this record was written. Where
+the violations sit was not read, since the router writes its report at the
+end. The delay chains of the memory clock pins, now 5 to 11 buffers each at
+the pin edge of each memory, are the first suspect.
 
 Setup paths
 -----------
@@ -159,6 +161,6 @@ figures of a run alone.
 Not checked
 -----------
 
-The whole ``signoff`` run and the project's own checks of r26 had not run
-when this record was written. See the run table for the stages that r26
-reached.
+r26 did not reach the end of detailed routing, so its routed clock skew,
+its ECO rounds, its whole ``signoff`` run and the project's own checks are
+not known. The tree stage's figures above are estimates on a global route.
