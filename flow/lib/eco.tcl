@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+source $::env(FLOW_LIB)/droute.tcl
 set_thread_count $route_threads
 
 set mode $::env(FLOW_ECO_MODE)
@@ -443,7 +444,7 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
+detailed_route_clean $reports/eco_${mode}_drc.rpt "$mode ECO"
 
 # ANTENNAS, FILL AND VIEWS
 # The diode repair routes its diodes with the global router of its session.

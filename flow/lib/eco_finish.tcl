@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+source $::env(FLOW_LIB)/droute.tcl
 set_thread_count $route_threads
 
 # The end of an ECO round (eco.tcl), in a session of its own: antenna diodes,
@@ -18,7 +19,7 @@ puts "FLOW antennas after the $mode ECO: $nets nets"
 if {$nets} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement -verbose
-    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 1
+    detailed_route_clean $reports/eco_${mode}_drc.rpt "$mode ECO antennas"
 }
 check_antennas -report_file $reports/antennas_$to.txt
 

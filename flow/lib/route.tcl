@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/flow.tcl
+source $::env(FLOW_LIB)/droute.tcl
 set_thread_count $route_threads
 
 flow::load hold_groute
@@ -6,7 +7,7 @@ read_guides $build/hold_groute.guide
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route_clean $reports/route_drc.rpt "detailed route"
 
 # ANTENNAS
 # Diodes go in while the rows are still free of fill, and each round routes the
@@ -22,7 +23,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_antennas sg13g2_antennanp -ratio_margin 10
     check_placement -verbose
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    detailed_route_clean $reports/route_drc.rpt "antenna round $round"
 }
 check_antennas -report_file $reports/antennas.txt
 
