@@ -259,3 +259,24 @@ plusarg, and the cases they play are in ``tests/cases/``.
      - The block is delivered with filler cells and no metal fill, because density and fill belong
        to the chip top. The README and the integration notes say so.
      - None at block level. The chip top's DRC runs the density rules.
+   * - R29
+     - Detailed routing of r26 reached 17 markers in 14 passes and then held three Metal5 shorts
+       for over 17 passes and three hours, in stubborn-tile passes of up to 25 minutes on one
+       thread. Its markers crowd the mouths of the lane channels, where every memory pin leaves
+       the channel and where the hold buffers of the memory inputs now sit (109 and 105 in the
+       two west channel mouths against 51 and 50 on r24), since each memory clock comes later
+       than on r24.
+     - medium
+     - Each detailed route stops after 20 passes, and the nets named by the markers left are
+       routed again from their guides, in up to three rounds (Grenadine-FTR block plan, section
+       Routing).
+     - Route stage log of run r27.
+   * - R30
+     - The shift hold stage at global route reads the routes from the guide file, and OpenROAD
+       then estimates no wire parasitics from them (GRT-0008). Its hold repair works on cell and
+       pin loads only, so it sees paths faster than they are and can add more delay than needed.
+     - low
+     - Open. The shift ECO round after detailed routing repairs hold on extracted parasitics, and
+       sign-off times the routed block in both modes. The cost is extra delay cells, which shift's
+       40 ns period absorbs but which also sit on ``func`` paths and crowd the channels (R29).
+     - Warning GRT-0008 in the shift hold stage log of runs r24 and r26.

@@ -110,7 +110,7 @@ set pdn_tm1_pitch 75.6
 set pdn_tm1_offset 13.6
 set pdn_macro_m5_width 2.0
 set pdn_macro_m5_pitch 20.0
-set pdn_macro_m5_offset 5.0
+set pdn_macro_m5_clear 15.0
 
 # PLACEMENT
 set place_density 0.62
