@@ -262,15 +262,17 @@ plusarg, and the cases they play are in ``tests/cases/``.
    * - R29
      - Detailed routing of r26 reached 17 markers in 14 passes and then held three Metal5 shorts
        for over 17 passes and three hours, in stubborn-tile passes of up to 25 minutes on one
-       thread. Its markers crowd the mouths of the lane channels, where every memory pin leaves
-       the channel and where the hold buffers of the memory inputs now sit (109 and 105 in the
-       two west channel mouths against 51 and 50 on r24), since each memory clock comes later
-       than on r24.
+       thread. r27 repeated its passes on the same placement. All 14 markers that r27 left after
+       20 passes and a rip-up round lay within 7 um of a capture memory's pin edge, in the 4 um
+       corridor between the edge and the memory grid's first Metal5 strap or on the supply pins
+       that the strap crosses, at the channel mouths. The mouths are also fuller than on r24,
+       with twice the hold buffers on the memory inputs, since each memory clock comes later.
      - medium
-     - Each detailed route stops after 20 passes, and the nets named by the markers left are
-       routed again from their guides, in up to three rounds (Grenadine-FTR block plan, section
-       Routing).
-     - Route stage log of run r27.
+     - The strap nearest a memory's pin edge stands 15 um inside it, with a grid for each memory
+       type and orientation (Grenadine-FTR block plan, section Power grid). Each detailed route
+       stops after 20 passes, and the nets named by the markers left are routed again from their
+       guides, in up to three rounds (section Routing).
+     - Route stage logs of runs r27 and r28.
    * - R30
      - The shift hold stage at global route reads the routes from the guide file, and OpenROAD
        then estimates no wire parasitics from them (GRT-0008). Its hold repair works on cell and

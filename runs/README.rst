@@ -340,7 +340,7 @@ estimate in tracks, area is standard cells in mm2.
      - `r26_memory_clocks.rst`_
    * - r26
      - bd90f08 (make signoff from an empty build folder)
-     - memory clocks by read slack; tree-stage skew 0.584 ns; detailed routing still at 3 violations after 46 passes
+     - memory clocks by read slack; tree-stage skew 0.584 ns; detailed routing still at 3 violations in its 53rd pass when the session stopped
      - 0.00 (global route)
      - 0
      - +0.02 (global route)
@@ -358,6 +358,16 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - n/a
      - `r26_memory_clocks.rst`_
+   * - r27
+     - 5c9a694 (make flow, build seeded with r26's stages, which a clean build of 5c9a694 repeated byte for byte)
+     - stopped in detailed routing: 11 markers after 20 passes, 14 after a rip-up round, all within 7 um of a capture memory's pin edge
+     - 0.00 (global route)
+     - 0
+     - +0.02 (global route)
+     - 0
+     - 14 (router)
+     - 1.28 (global route)
+     - `r27_route_markers.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -382,3 +392,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r25_views.rst: r25_views.rst
 .. _r24p_project_signoff.rst: r24p_project_signoff.rst
 .. _r26_memory_clocks.rst: r26_memory_clocks.rst
+.. _r27_route_markers.rst: r27_route_markers.rst

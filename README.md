@@ -31,11 +31,16 @@ the latest register, while their reads, which end in registers clocked early, ha
 0.71 ns of slack. Since aac3ede the tree delays each memory clock by its own read slack less
 0.15 ns and balances the read registers to the top of a 0.45 ns window. On r24's placement that
 gave 0.584 ns of skew at the tree stage against 0.732 ns, and met setup at global route (r26).
-r26, a clean `make signoff` of that flow, converged slowly in detailed routing and had not
-reached sign-off when this was written. The comb update's multiplier, which straddles the lower
-comb memory, leads the setup paths of every run, and a placement region for it broke the clock
-tree in a trial (r26t). Every open item stands in [signoff/pending](signoff/pending). Figures
-below name the run in [runs/](runs/README.rst) that gave them.
+Detailed routing of that layout then stalled (r26, and r27 with rip-up rounds): every marker it
+could not clear lay within 7 um of a capture memory's pin edge, where the memory grid's first
+Metal5 strap stood only 4 um inside the edge. Since a673445 that strap stands 15 um inside the
+pin edge in either orientation. r28, a clean `make flow` of a673445, gave 0.550 ns of skew at
+the tree stage (2.032 to 2.539 ns at the registers) and was still routing when this was written,
+so no routed skew of the reworked tree has been measured yet. The comb update's multiplier, which
+straddles the lower comb memory, leads the setup paths of every run, and a placement region for
+it broke the clock tree in a trial (r26t). Every open item stands in
+[signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
+gave them.
 
 ## Targets and results
 
@@ -47,7 +52,7 @@ below name the run in [runs/](runs/README.rst) that gave them.
 | core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24p, r23 |
 | Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24p |
 | Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.25 ns worst lane (final database, own script with sign-off's SPEF) | r24p |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.58 ns and 0.87 ns (final database, own script with sign-off's SPEF); 0.584 ns skew at the tree stage of r26 | r24p, r26 |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.58 ns and 0.87 ns (final database, own script with sign-off's SPEF); 0.550 ns skew at the tree stage of r28, not yet routed | r24p, r28 |
 | hclk insertion and skew | 2.7 ns and 0.8 ns | 0.62 ns and 0.02 ns (final database, own script with sign-off's SPEF) | r24p |
 | Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.528 ns worst, 0.069 ns spread (12 buses, final layout, sign-off's SPEF) | r24p, own script |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24p |
