@@ -274,11 +274,13 @@ plusarg, and the cases they play are in ``tests/cases/``.
        guides, in up to three rounds (section Routing).
      - Route stage logs of runs r27 and r28.
    * - R30
-     - The shift hold stage at global route reads the routes from the guide file, and OpenROAD
-       then estimates no wire parasitics from them (GRT-0008). Its hold repair works on cell and
-       pin loads only, so it sees paths faster than they are and can add more delay than needed.
-     - low
-     - Open. The shift ECO round after detailed routing repairs hold on extracted parasitics, and
-       sign-off times the routed block in both modes. The cost is extra delay cells, which shift's
-       40 ns period absorbs but which also sit on ``func`` paths and crowd the channels (R29).
-     - Warning GRT-0008 in the shift hold stage log of runs r24 and r26.
+     - The shift hold stage at global route read the routes from the guide file, and OpenROAD
+       then estimates no wire parasitics from them (GRT-0008). On r28 it saw 674 hold misses in
+       ``shift``, down to -0.777 ns at a memory data pin whose hold slack was +0.296 ns on
+       placement estimates, and repaired them for over an hour on one thread, with delay cells
+       at the memory pins in the channel mouths.
+     - medium
+     - The stage routes the block again with the global route stage's layer settings and times
+       on those routes. On r28's global-route database it then saw 19 misses, the worst
+       -0.186 ns at ``scan_out[0]``.
+     - Shift hold stage log of run r28 and of the stage run again on its database.

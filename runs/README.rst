@@ -368,6 +368,16 @@ estimate in tracks, area is standard cells in mm2.
      - 14 (router)
      - 1.28 (global route)
      - `r27_route_markers.rst`_
+   * - r28
+     - a673445 (make flow from an empty build folder)
+     - memory straps 15 um clear of the pin edges; tree-stage skew 0.550 ns; global route repaired; the shift hold stage repaired phantom misses without wire parasitics and was restarted with routes of its own
+     - -0.09 (global route)
+     - -0.35
+     - +0.01 (global route)
+     - 0
+     - n/a
+     - 1.27 (global route)
+     - `r28_memory_straps.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -393,3 +403,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r24p_project_signoff.rst: r24p_project_signoff.rst
 .. _r26_memory_clocks.rst: r26_memory_clocks.rst
 .. _r27_route_markers.rst: r27_route_markers.rst
+.. _r28_memory_straps.rst: r28_memory_straps.rst

@@ -1,7 +1,23 @@
 source $::env(FLOW_LIB)/flow.tcl
 
 flow::load groute
-read_guides $build/groute.guide
+
+# GLOBAL ROUTE
+# Guides read from a file give the timer no wire parasitics (GRT-0008). On r28
+# that showed 674 shift hold misses down to -0.78 ns, at memory data pins whose
+# hold slack was +0.30 ns on placement estimates, and the repair took over an
+# hour. The block is therefore routed again here, with the global route
+# stage's layer settings.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+set congestion $reports/global_route_congestion_shift_route.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "the global route of the shift hold stage left congestion, see $congestion"
+}
 set ::clock_tree_built 1
 flow::read_constraints shift
 estimate_parasitics -global_routing
