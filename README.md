@@ -35,8 +35,11 @@ Detailed routing of that layout then stalled (r26, and r27 with rip-up rounds): 
 could not clear lay within 7 um of a capture memory's pin edge, where the memory grid's first
 Metal5 strap stood only 4 um inside the edge. Since a673445 that strap stands 15 um inside the
 pin edge in either orientation. r28, a clean `make flow` of a673445, gave 0.550 ns of skew at
-the tree stage (2.032 to 2.539 ns at the registers) and was still routing when this was written,
-so no routed skew of the reworked tree has been measured yet. The comb update's multiplier, which
+the tree stage (2.032 to 2.539 ns at the registers). Its shift hold stage at global route then
+repaired 674 hold misses that exist only without wire parasitics, because it read its routes from
+a guide file; since c5f78f9 it routes the block again and saw 19 misses on the same database. r28
+was restarted from that stage and had not reached detailed routing when this was written, so no
+routed skew of the reworked tree has been measured yet. The comb update's multiplier, which
 straddles the lower comb memory, leads the setup paths of every run, and a placement region for
 it broke the clock tree in a trial (r26t). Every open item stands in
 [signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
