@@ -282,5 +282,5 @@ plusarg, and the cases they play are in ``tests/cases/``.
      - medium
      - The stage routes the block again with the global route stage's layer settings and times
        on those routes. On r28's global-route database it then saw 19 misses, the worst
-       -0.186 ns at ``scan_out[0]``.
+       -0.186 ns at ``scan_out[0]``, and met hold with 14 buffers in 11 minutes.
      - Shift hold stage log of run r28 and of the stage run again on its database.

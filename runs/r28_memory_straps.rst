@@ -55,7 +55,9 @@ where r27's markers lay. r26's stage saw -0.673 ns on 562 endpoints the same way
 
 The stage now routes the block again with the global route stage's layer
 settings before it times. Run so on r28's global-route database it saw 19
-misses, the worst -0.186 ns at ``scan_out[0]``, TNS -0.19 ns. Its congestion
+misses, the worst -0.186 ns at ``scan_out[0]``, TNS -0.19 ns, and repaired
+them with 14 hold buffers to +0.03 ns in 11 minutes. r26's stage had added
+455 cells in 29 minutes and left -0.31 ns at ``scan_out[4]``. Its congestion
 check was seen to fail on a route with every layer 97% reserved. r28's build
 was restarted from this stage with the change.
 
