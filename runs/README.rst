@@ -369,14 +369,24 @@ estimate in tracks, area is standard cells in mm2.
      - 1.28 (global route)
      - `r27_route_markers.rst`_
    * - r28
-     - a673445 (make flow from an empty build folder)
-     - memory straps 15 um clear of the pin edges; tree-stage skew 0.550 ns; global route repaired; the shift hold stage repaired phantom misses without wire parasitics and was restarted with routes of its own
+     - a673445 (make flow from an empty build folder), restarted from the shift hold stage at c5f78f9
+     - GDS: memory straps 15 um clear of the pin edges; tree-stage skew 0.550 ns; detailed route at zero markers in 6 passes; ECO rounds
      - -0.09 (global route)
      - -0.35
      - +0.01 (global route)
      - 0
+     - 0 (router)
+     - 1.28
+     - `r28_memory_straps.rst`_
+   * - r28s
+     - 1832333 (make signoff with ``--record`` from the project folder, r28's stages reused by content hash)
+     - ``signoff``: SIGNOFF PASS, lock applied; every project check passes, core_clk skew 0.676 ns
+     - +0.027
+     - 0
+     - +0.049 (fast)
      - n/a
-     - 1.27 (global route)
+     - 0 (deck)
+     - 1.28
      - `r28_memory_straps.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
