@@ -220,7 +220,8 @@ plusarg, and the cases they play are in ``tests/cases/``.
        balanced to the top 0.15 ns of a 0.45 ns window, and the tree is measured again after the
        last balancing round (Grenadine-FTR block plan, section Clock trees).
      - Tree-stage skew in the cts log, and the clock-tree script on the final database with
-       sign-off's parasitics (run r26).
+       sign-off's parasitics: 0.550 ns at the tree stage and 0.676 ns routed, insertion 1.865 to
+       2.541 ns (run r28s).
    * - R24
      - The project's clock-tree and Gray-bus scripts looked for sign-off's SPEF as ``slow.spef``,
        found none, and fell back to an extraction at nominal RC. r24's core_clk skew read 0.823 ns
@@ -236,15 +237,25 @@ plusarg, and the cases they play are in ``tests/cases/``.
      - medium
      - Open. A placement region at the comb channel's east mouth holds the multiplier there, but
        with the current tree it raised the tree-stage insertion to 3.16 ns and the skew to 0.85 ns
-       (trial on r24's netlist). A register stage in the multiplier is the fallback.
-     - Worst 50 setup paths by unit at global route, before the ECO and at sign-off (run r26).
+       (trial on r24's netlist). On r28 the class leads at global route (29 of the paths under
+       0.2 ns, worst -0.179 ns) and on the extracted route (34 paths, worst -1.648 ns), where one
+       operand multiplexer gate sits in the comb channel and drives 0.27 and 0.25 pF nets
+       through single-drive cells. The ECO's driver buffers close it, and sign-off's worst
+       register path is a capture memory read at +0.027 ns. The aim of 0.05 ns before the ECO is
+       not met. A rebuild at the pinned thread counts has repeated every stage byte for byte as
+       far as it was compared (to the shift hold stage in r27's record), but no rebuild has yet
+       been compared through the ECO rounds. A register stage in the multiplier remains the fix.
+     - Worst 50 setup paths by unit at global route, before the ECO and at sign-off (runs r26,
+       r28, r28s).
    * - R26
      - A whole ``make signoff`` took about five hours (r23: 13,402 s of stages and 4,594 s of
        sign-off), longer than is safe to finish in one working session.
      - medium
      - Detailed routing, extraction and the ECO rounds run on 14 threads and the other stages on
        8, pinned in the flow's settings, and sign-off runs with 8 jobs.
-     - Stage times of run r26.
+     - Stage times of runs r26 and r28: 10,539 s of flow stages, 877 s of reports and views,
+       about 4,920 s of sign-off and 19 minutes of project checks, about 4.9 hours (r28, r28s),
+       so the four-hour aim is not met. DRC takes 4,909 s of the sign-off run.
    * - R27
      - The pending list held a row for the cell estimate, under which no check failed. The
        requirements' estimate of about 31,000 cells came before the RTL, and synthesis gave

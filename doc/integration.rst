@@ -7,7 +7,7 @@ holds the search block. These notes are for the chip top. They say what the bloc
 what it needs from its surroundings. The ports and their behaviour are specified in the interface
 (Grenadine-FTR interface, section Ports), and the floorplan and clocking in the specification
 (Grenadine-FTR block plan, sections Floorplan and Clocks and modes). The layout of record is run
-r24, and the views below were built from it in run r25.
+r28, signed off in run r28s, and the views below were built from it.
 
 Hand-off views
 --------------
@@ -53,14 +53,16 @@ abstract, the GDS labels and the database, on a pin without timing arcs, and on 
 without parasitics.
 
 The models are estimates for planning. They carry no on-chip variation, so they read the
-``core_clk`` inputs up to 0.39 ns better and the outputs up to 0.13 ns worse than the flat block at
-the slow corner (0.15 and 0.05 ns at fast, run r25). They also take an ideal edge at each clock
-pin, which moves the ``hclk`` and lane port figures by 30 to 60 ps against the flat block, in
-either direction. The chip's sign-off must time the block flat from the netlist and the SPEF files
-(``read_spef -path`` with the instance name). A top that plans with the models keeps 0.4 ns of
-margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16 ns at fast. The models list ``VDD``
-and ``VSS`` as plain inputs without arcs. The reset bound on ``core_rst_n`` is not carried by the
-models, and is met inside the block with 1.09 ns to spare.
+``core_clk`` inputs up to 0.35 ns better and the outputs up to 0.14 ns worse than the flat block at
+the slow corner (0.13 and 0.05 ns at fast), once the mean arrival is allowed for (r28's views
+against r28s, ``make view-timing``). They also take an ideal edge at each clock pin, which moves the
+``hclk`` port figures by 30 to 130 ps (0.23 ns for ``hresetn``'s setup) and the lane port figures by
+up to 80 ps against the flat block, in either direction. The chip's sign-off must time the block
+flat from the netlist and the SPEF files (``read_spef -path`` with the instance name). A top that
+plans with the models keeps 0.4 ns of margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16
+ns at fast. The models list ``VDD`` and ``VSS`` as plain inputs without arcs. The reset bound on
+``core_rst_n`` is not carried by the models, and is met inside the block with 1.71 ns to spare
+(r28s, slow corner).
 
 Outline and what the top leaves alone
 -------------------------------------
@@ -102,11 +104,12 @@ pin by edge, in order along the edge, as generated from the released abstract.
 Clocks
 ------
 
-Each clock enters at one pin, and the block's trees are built and balanced inside it. The top
-brings each clock to its pin and allows for the insertion below when it balances its own trees
-against the block. The models give the insertion from the pin with an ideal edge and without
-derates. Sign-off's mean arrival at the registers counts from the clock's source with the input
-driver and the 5% derates, and is the figure that the port budgets count from.
+Each clock enters at one pin, and the block's trees are built and balanced inside it. The top brings
+each clock to its pin and allows for the insertion below when it balances its own trees against the
+block. The models give the insertion from the pin with an ideal edge and without derates. Sign-off's
+mean arrival at the registers counts from the clock's source with the input driver and the 5%
+derates, and is the figure that the port budgets count from (r28s; the mean arrivals of the lane
+clocks come from a session of the view-timing script with the lane clocks added).
 
 .. list-table:: Clock insertion (ns)
    :header-rows: 1
@@ -117,40 +120,41 @@ driver and the 5% derates, and is the figure that the port budgets count from.
      - Models, fast
      - Mean arrival at the registers, slow and fast
    * - ``core_clk``
-     - 1.573 to 2.404
-     - 0.993 to 1.519
-     - 0.675 to 1.008
-     - 2.086, 0.878
+     - 1.772 to 2.289
+     - 1.128 to 1.480
+     - 0.755 to 1.013
+     - 2.124, 0.894
    * - ``hclk``
-     - 0.419 to 0.435
-     - 0.273 to 0.286
-     - 0.191 to 0.202
-     - 0.582, 0.242
+     - 0.426 to 0.447
+     - 0.275 to 0.295
+     - 0.187 to 0.207
+     - 0.573, 0.237
    * - ``rx_clk0``
-     - 0.413 to 0.640
-     - 0.264 to 0.403
-     - 0.181 to 0.266
-     - 0.550, 0.229
+     - 0.419 to 0.584
+     - 0.272 to 0.368
+     - 0.186 to 0.246
+     - 0.551, 0.230
    * - ``rx_clk1``
-     - 0.420 to 0.671
-     - 0.268 to 0.420
-     - 0.184 to 0.278
-     - 0.579, 0.239
+     - 0.428 to 0.606
+     - 0.278 to 0.392
+     - 0.190 to 0.268
+     - 0.573, 0.238
    * - ``rx_clk2``
-     - 0.416 to 0.635
-     - 0.266 to 0.401
-     - 0.182 to 0.265
-     - 0.569, 0.235
+     - 0.432 to 0.636
+     - 0.280 to 0.398
+     - 0.191 to 0.266
+     - 0.588, 0.241
    * - ``rx_clk3``
-     - 0.422 to 0.623
-     - 0.270 to 0.392
-     - 0.185 to 0.258
-     - 0.566, 0.234
+     - 0.425 to 0.589
+     - 0.275 to 0.378
+     - 0.186 to 0.257
+     - 0.567, 0.236
 
-On r24's final database the project's own tree script reads ``core_clk`` at 1.668 to 2.490 ns
-(skew 0.823 ns against the specification's 0.8 ns, an open item), ``hclk`` at 0.581 to 0.597 ns and
-the lane clocks at 0.546 to 0.796 ns (slow corner, nominal wires). The memory clock pins are the
-earliest ``core_clk`` sinks by design, 0.5 to 0.7 ns ahead of the latest register.
+On r28's final database with sign-off's parasitics the project's own tree script reads
+``core_clk`` at 1.865 to 2.541 ns (skew 0.676 ns against the specification's 0.8 ns), ``hclk`` at
+0.589 to 0.611 ns and the lane clocks at 0.562 to 0.858 ns (slow corner, run r28s). Each memory
+clock pin is placed ahead of the latest register by its own read slack less 0.15 ns (Grenadine-FTR
+block plan, section Clock trees).
 
 The three kinds of clock are asynchronous to each other in ``func``. Each lane clock is forwarded
 with its lane's data and must reach its pin matched to that data. ``core_clk`` comes from the board
@@ -208,9 +212,10 @@ the mean arrival of its own clock (the lanes' ``rx_clkL``, the AHB ports' ``hclk
 
 A budget counted from the mean arrival means that the neighbour's registers see the clock at the
 same time as the block's. The search block shares ``core_clk``, so the top's tree must reach the
-search block's port registers with the block's mean insertion (2.086 ns at slow, 0.878 ns at fast)
-within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.1 ns
-short of hold at slow in run r25. The AHB budgets are large because the bus controller is far away.
+search block's port registers with the block's mean insertion (2.124 ns at slow, 0.894 ns at fast,
+r28s) within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.16
+to 1.24 ns short of hold at slow on r28's models. The AHB budgets are large because the bus
+controller is far away.
 
 Resets
 ------
@@ -236,7 +241,7 @@ Scan
 Full scan is stitched by location into eight chains, ``scan_in[k]`` to ``scan_out[k]``. Every chain
 starts on ``core_clk`` flops, so each scan input is timed against ``core_clk`` in both modes.
 
-.. list-table:: Scan chains in r24
+.. list-table:: Scan chains in r28
    :header-rows: 1
 
    * - Chains
@@ -270,9 +275,9 @@ The supply pins are the block's TopMetal1 straps, 2.2 um wide, 34 for ``VDD`` (x
 with a macro grid that only connects (``add_pdn_connect``).
 
 The static IR-drop limit of 3% per rail is shared between the chip and the block, because their
-drops add. In r24's sign-off run, with the block fed at its TopMetal1 pins and 41.2 mW from the
-workload, the block used 0.111% on ``VSS`` and 0.087% on ``VDD``. The chip has the rest, 2.889% and
-2.913%, for its own grid, bumps and pads.
+drops add. In r28's sign-off run (r28s), with the block fed at its TopMetal1 pins and 41.5 mW
+from the workload, the block used 0.086% on ``VSS`` and 0.088% on ``VDD``. The chip has the rest,
+2.914% and 2.912%, for its own grid, bumps and pads.
 
 Metal fill and density
 ----------------------

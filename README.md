@@ -7,70 +7,71 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Routed layout of run r24](runs/layout.png)
+![Routed layout of run r28](runs/layout.png)
 
-`signoff` gives **SIGNOFF PASS** on r24, the layout of record, in a whole run from the project
-folder with the locked limits compared (r24p, commit bd90f08). Setup and hold are met at every
-corner in both modes (hold +0.048 ns at the fast corner), no pin is over a limit, and routing,
-LVS, DRC, antennas, grid, power, IR drop, gatesim, equivalence, RTL match, structure and
-crossings pass. The design is still **not signed off against every target**. The core clock's
-skew is 0.872 ns against 0.8 ns by the project's clock-tree script with sign-off's parasitics,
-and r24 was built from an earlier run's scan-chain database rather than from an empty build
-folder. A clean build of the same flow (r24 repeat) matched r24 byte for byte up to global route
-and was stopped at detailed routing.
+`signoff` gives **SIGNOFF PASS** on r28, the layout of record, in a whole `make signoff` run from
+the project folder with the locked limits compared (r28s, commit 1832333, recorded in
+[runs/signoff.csv](runs/signoff.csv)). Setup and hold are met at every corner in both modes
+(worst register setup +0.027 ns at the slow corner, hold +0.049 ns at the fast corner), no pin is
+over a limit, and routing, LVS, DRC, antennas, grid, power, IR drop, gatesim, equivalence, RTL
+match, structure and crossings pass. The project's own checks pass on the same layout: the
+four-state check, the scan shift simulation, every clock tree within its insertion and skew
+targets (core_clk 0.676 ns of skew against 0.8 ns), the Gray buses, the GDS check and the bench
+figures. Every requirement target is met, and the pending list (`signoff/pending`, a row for each
+open miss) is empty and so is not in the repository.
+
+What is still open: release 1.0 is not yet run. r28s reused r28's flow stages by their content
+hashes, and r28 itself was built from an empty folder but restarted once from its shift hold
+stage after that stage changed. The release run starts from an empty build folder at the release
+commit. A clean build of 1832333 repeated r28's files byte for byte as far as it was compared
+(r28's record). Two aims of the closure work are not met: the comb update's multiplier still
+leads setup before the ECO rounds (about -0.09 ns at global route, closed by the ECO's driver
+buffers), and a whole `make signoff` took about 4.9 hours against the four hours aimed at, of
+which the sign-off run's DRC is 82 minutes.
 
 The RTL, model and bench are complete at full size and pass `signoff`'s bench, coverage and
 mutant checks. The layout goes through make from synthesis to GDS: eight scan chains starting on
 `core_clk`, balanced clock trees, repair and a `shift` hold stage on the global routes, detailed
 route with antenna rounds, and two ECO rounds on extracted parasitics that buffer slow and long
-nets at their drivers and repair timing. The hand-off views of r24 are built by `make views`,
-read back and released in `views/` (r25).
+nets at their drivers and repair timing. The hand-off views of r28 are built by `make views`,
+read back and released in `views/`.
 
-The skew is set by the memory clocks. The capture memories were clocked up to 0.74 ns ahead of
-the latest register, while their reads, which end in registers clocked early, had only 0.03 to
-0.71 ns of slack. Since aac3ede the tree delays each memory clock by its own read slack less
-0.15 ns and balances the read registers to the top of a 0.45 ns window. On r24's placement that
-gave 0.584 ns of skew at the tree stage against 0.732 ns, and met setup at global route (r26).
-Detailed routing of that layout then stalled (r26, and r27 with rip-up rounds): every marker it
-could not clear lay within 7 um of a capture memory's pin edge, where the memory grid's first
-Metal5 strap stood only 4 um inside the edge. Since a673445 that strap stands 15 um inside the
-pin edge in either orientation. r28, a clean `make flow` of a673445, gave 0.550 ns of skew at
-the tree stage (2.032 to 2.539 ns at the registers). Its shift hold stage at global route then
-repaired 674 hold misses that exist only without wire parasitics, because it read its routes from
-a guide file; since c5f78f9 it routes the block again and saw 19 misses on the same database. r28
-was restarted from that stage and had not reached detailed routing when this was written, so no
-routed skew of the reworked tree has been measured yet. The comb update's multiplier, which
-straddles the lower comb memory, leads the setup paths of every run, and a placement region for
-it broke the clock tree in a trial (r26t). Every open item stands in
-[signoff/pending](signoff/pending). Figures below name the run in [runs/](runs/README.rst) that
-gave them.
+The skew was set by the memory clocks. Up to r24 the capture memories were clocked up to 0.74 ns
+ahead of the latest register, while their reads, which end in registers clocked early, had only
+0.03 to 0.71 ns of slack, and r24 read 0.872 ns. Since aac3ede the tree delays each memory clock
+by its own read slack less 0.15 ns and balances the read registers to the top of a 0.45 ns
+window (r26). Detailed routing of that layout then stalled at the capture memories' pin edges,
+where the memory grid's first Metal5 strap stood only 4 um inside the edge (r26, r27). Since
+a673445 that strap stands 15 um inside the pin edge, and r28 routed to zero markers in six
+passes. Its skew was 0.550 ns at the tree stage and 0.676 ns on the final database. Figures
+below name the run in [runs/](runs/README.rst) that gave them.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | bench, r05 |
-| Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | bench `test=skew` |
-| Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.89 cycles | bench `test=skew` |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes (whole run); r23 -0.024 ns on 3 endpoints | r24p, r23 |
-| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.048 ns (fast; whole run) | r24p |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.83 ns and 0.25 ns worst lane (final database, own script with sign-off's SPEF) | r24p |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.58 ns and 0.87 ns (final database, own script with sign-off's SPEF); 0.550 ns skew at the tree stage of r28, not yet routed | r24p, r28 |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.62 ns and 0.02 ns (final database, own script with sign-off's SPEF) | r24p |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.528 ns worst, 0.069 ns spread (12 buses, final layout, sign-off's SPEF) | r24p, own script |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass (whole run) | r24p |
-| Slew, capacitance and fanout | Liberty's limits | met, every port buffered (whole run) | r24p |
+| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | r28s (bench) |
+| Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | r28s (bench `test=skew`) |
+| Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.891 cycles | r28s (bench `test=skew`) |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes, worst register +0.027 ns (func slow) | r28s |
+| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.049 ns (fast) | r28s |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.858 ns and 0.265 ns worst lane (final database, own script with sign-off's SPEF) | r28s |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.541 ns and 0.676 ns (final database, own script with sign-off's SPEF) | r28s |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.611 ns and 0.023 ns (final database, own script with sign-off's SPEF) | r28s |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.539 ns worst, 0.085 ns spread (12 buses, final layout, sign-off's SPEF) | r28s, own script |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass | r28s |
+| Slew, capacitance and fanout | Liberty's limits | met, every port buffered | r28s |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 floorplan check |
-| Static IR drop per rail | 3% | 0.11% worst rail (1.33 mV), at 41.2 mW from the workload | r24p |
-| Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r24p |
-| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 79,796 (85,456 at synthesis, 7,133 flops) | r24p |
-| Coverage, lines and branches | 90% | 98.6% and 97.9% | r24p |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r24p |
+| Static IR drop per rail | 3% | 0.088% worst rail (1.06 mV), at 41.5 mW from the workload | r28s |
+| Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r28s |
+| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 79,796 (85,456 at synthesis, 7,133 flops) | r28s |
+| Coverage, lines and branches | 90% | 98.6% and 97.9% | r28s |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r28s |
 | Bench CPU time, eleven runs together | 40 s | 27.3 s | r15 |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r24p |
-| Antennas | none | none | r24p |
-| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r24p |
-| LVS | clean | matched | r24p |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r28s |
+| Antennas | none | none | r28s |
+| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r28s |
+| LVS | clean | matched | r28s |
 
 The requirements' first estimate of about 31,000 cells came before the RTL. The first synthesis
 gave 85,456 cells, 79,796 of them without buffers and ties, and 7,133 flops, and the planned size
@@ -83,8 +84,9 @@ no metal fill, because metal density and fill belong to the chip top, which fill
 together with its neighbours. A density check on the block alone would judge a layout that the
 top still changes.
 
-`make views` has built the hand-off views of r24 (r25). They read back clean, two builds give the
-same bytes, and the released abstract and Liberty models are committed in `views/`. The models
+`make views` has built the hand-off views of r28. They read back clean (`make check-views`), and
+the released abstract and Liberty models are committed in `views/`; r25 showed that two builds of
+the views give the same bytes. The models
 carry no on-chip variation, so the chip's sign-off times the block flat from its netlist and SPEF.
 The integration notes give the pin order, the clock insertion and the port budgets for the top.
 
@@ -142,7 +144,7 @@ and so moved the placement. Two runs in different folders then gave the same net
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl flow library and the block's setup, floorplan, grid and clock files |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits; the pending list of open misses when there is one |
 | `views/` | the released abstract and Liberty models, generated by `make views` from the final layout; sign-off checks that they equal a new build |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
