@@ -388,6 +388,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.28
      - `r28_memory_straps.rst`_
+   * - r28r
+     - edfa94c (``signoff --release`` on r28's build from the project folder)
+     - release 1.0: SIGNOFF PASS, release bars and the record compared
+     - +0.027
+     - 0
+     - +0.049 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.28
+     - `r28r_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -414,3 +424,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r26_memory_clocks.rst: r26_memory_clocks.rst
 .. _r27_route_markers.rst: r27_route_markers.rst
 .. _r28_memory_straps.rst: r28_memory_straps.rst
+.. _r28r_release.rst: r28r_release.rst
