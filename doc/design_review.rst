@@ -243,7 +243,7 @@ plusarg, and the cases they play are in ``tests/cases/``.
        through single-drive cells. The ECO's driver buffers close it, and sign-off's worst
        register path is a capture memory read at +0.027 ns. The aim of 0.05 ns before the ECO is
        not met. A rebuild at the pinned thread counts has repeated every stage byte for byte as
-       far as it was compared (to the shift hold stage in r27's record), but no rebuild has yet
+       far as it was compared (to the routed database in r28's record), but no rebuild has yet
        been compared through the ECO rounds. A register stage in the multiplier remains the fix.
      - Worst 50 setup paths by unit at global route, before the ECO and at sign-off (runs r26,
        r28, r28s).

@@ -329,7 +329,9 @@ Repeat
 ------
 
 A clean clone of 1832333 with an empty build folder (U) ran ``make flow``
-beside the sign-off run. Its netlist and its databases from the floorplan to
-the scan-chain stage equal r28's byte for byte. It had not reached detailed
-routing when this record was written.
+beside the sign-off run. Its netlist, its databases from the floorplan to
+the routed database and its guide files equal r28's byte for byte, and its
+route logged the same marker counts in every pass (route stage 5,006 s beside
+other runs). It was in the ``func`` ECO round when this record was written;
+the ECO rounds, the GDS and the views of a clean build have not been compared.
 

@@ -39,7 +39,9 @@ Not done in this run
   stage after that stage's script changed, and neither r28s nor r28r started
   from an empty build folder. A clean clone of 1832333 with an empty build
   folder (U) ran ``make flow`` beside these runs. Its files from synthesis to
-  the shift hold stage equal r28's byte for byte; see the README for how far
-  it was compared.
+  the routed database equal r28's byte for byte, with the same marker counts
+  in every pass of the route and its antenna rounds. It was in the ECO rounds
+  when this record was written, so they, the GDS and the views of a clean
+  build have not been compared.
 - The sign-off run's DRC took 2,102 s here and 4,909 s in r28s on the same
   GDS; the two runs shared the machine with different work.

@@ -88,8 +88,9 @@ Open, none of them a requirement target:
 - No run has yet gone from an empty build folder to SIGNOFF PASS in one go. r28 was built from an
   empty folder but restarted once from its shift hold stage after that stage's script changed,
   and r28s and r28r reused its stages by their content hashes. A clean clone of 1832333 with an
-  empty build folder (U) repeated r28's files byte for byte from synthesis to the shift hold
-  stage at global route; it was still routing when this was written.
+  empty build folder (U) repeated r28's files byte for byte from synthesis to the routed
+  database (route stage, 5,006 s beside other runs); it was in the ECO rounds when this was
+  written, so the ECO, GDS and view stages of a clean build have not been compared.
 - The comb update's multiplier leads setup before the ECO rounds (-0.09 ns at global route, and
   -1.65 ns on the extracted route, where one operand multiplexer gate drives 0.27 and 0.25 pF
   nets from single-drive cells). The ECO's driver buffers close it, and sign-off's worst register
