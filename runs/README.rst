@@ -398,6 +398,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.28
      - `r28r_release.rst`_
+   * - r28b
+     - a85ab7c (clean clone, empty build folder, ``make signoff`` alone on a separate machine)
+     - ``signoff``: SIGNOFF PASS without the lock beside it; every project check passes; 9,690 s in all
+     - +0.027
+     - 0
+     - +0.049 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.28
+     - `r28b_clean_rebuild.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -425,3 +435,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r27_route_markers.rst: r27_route_markers.rst
 .. _r28_memory_straps.rst: r28_memory_straps.rst
 .. _r28r_release.rst: r28r_release.rst
+.. _r28b_clean_rebuild.rst: r28b_clean_rebuild.rst
