@@ -264,14 +264,14 @@ module comb_update (
 
     // TONE PIPELINE
     // tag_*[n] belong to the tone issued n cycles earlier.
-    logic       tag_valid [1:8];
-    logic [1:0] tag_pass [1:8];
-    logic [7:0] tag_tone [1:8];
-    logic       tag_last [1:8];
+    logic       tag_valid [1:9];
+    logic [1:0] tag_pass [1:9];
+    logic [7:0] tag_tone [1:9];
+    logic       tag_last [1:9];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int n = 1; n <= 8; n++) begin
+            for (int n = 1; n <= 9; n++) begin
                 tag_valid[n] <= 1'b0;
                 tag_pass[n]  <= PASS_ALIGN;
                 tag_tone[n]  <= 8'd0;
@@ -282,7 +282,7 @@ module comb_update (
             tag_pass[1]  <= issue_pass;
             tag_tone[1]  <= issue_tone;
             tag_last[1]  <= issue_last;
-            for (int n = 2; n <= 8; n++) begin
+            for (int n = 2; n <= 9; n++) begin
                 tag_valid[n] <= tag_valid[n - 1];
                 tag_pass[n]  <= tag_pass[n - 1];
                 tag_tone[n]  <= tag_tone[n - 1];
@@ -400,8 +400,8 @@ module comb_update (
     logic signed [43:0] sum_re;
     logic signed [43:0] sum_im;
 
-    assign total_re = (tag_pass[6] == PASS_ALIGN) ? 44'(alignment_re) : corr_re;
-    assign total_im = (tag_pass[6] == PASS_ALIGN) ? 44'(alignment_im) : corr_im;
+    assign total_re = (tag_pass[7] == PASS_ALIGN) ? 44'(alignment_re) : corr_re;
+    assign total_im = (tag_pass[7] == PASS_ALIGN) ? 44'(alignment_im) : corr_im;
     assign sum_re   = total_re + 44'(product_re);
     assign sum_im   = total_im + 44'(product_im);
 
@@ -409,7 +409,7 @@ module comb_update (
         if (launch) begin
             alignment_re <= 42'sd0;
             alignment_im <= 42'sd0;
-        end else if (tag_valid[6] && tag_pass[6] == PASS_ALIGN) begin
+        end else if (tag_valid[7] && tag_pass[7] == PASS_ALIGN) begin
             alignment_re <= 42'(sum_re);
             alignment_im <= 42'(sum_im);
         end
@@ -417,7 +417,7 @@ module comb_update (
         if (launch && first_lane) begin
             corr_re <= 44'sd0;
             corr_im <= 44'sd0;
-        end else if (tag_valid[6] && tag_pass[6] == PASS_CORRELATE) begin
+        end else if (tag_valid[7] && tag_pass[7] == PASS_CORRELATE) begin
             corr_re <= sum_re;
             corr_im <= sum_im;
         end
@@ -431,7 +431,7 @@ module comb_update (
     logic [9:0]  table_index;
     logic        table_pending;
 
-    assign angle_start   = tag_valid[7] && tag_last[7] && tag_pass[7] == PASS_ALIGN;
+    assign angle_start   = tag_valid[8] && tag_last[8] && tag_pass[8] == PASS_ALIGN;
     assign angle_rounded = angle + 16'd32;
 
     cordic_angle u_cordic_angle (
@@ -499,7 +499,7 @@ module comb_update (
     logic signed [16:0] adjusted_re;
     logic signed [16:0] adjusted_im;
 
-    assign alpha_next = (load_flag && tag_pass[7] == PASS_SYMBOL0) ? 3'd0 : alpha;
+    assign alpha_next = (load_flag && tag_pass[8] == PASS_SYMBOL0) ? 3'd0 : alpha;
     assign rounding   = (alpha_next == 3'd0) ? 17'sd0 : 17'sd1 <<< (alpha_next - 3'd1);
 
     always_ff @(posedge gated_clk) begin
@@ -520,18 +520,18 @@ module comb_update (
     logic [31:0] previous_data;
     logic [31:0] second_data;
     logic [1:0]  forward_select;
-    logic        tag8_writes;
+    logic        tag9_writes;
 
-    assign tag8_writes = tag_valid[8] && tag_pass[8][1];
+    assign tag9_writes = tag_valid[9] && tag_pass[9][1];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             forward_select <= FORWARD_NONE;
-        end else if (tag8_writes && tag_tone[8] == tag_tone[7]) begin
+        end else if (tag9_writes && tag_tone[9] == tag_tone[8]) begin
             forward_select <= FORWARD_WRITE;
-        end else if (write_valid && write_tone == tag_tone[7]) begin
+        end else if (write_valid && write_tone == tag_tone[8]) begin
             forward_select <= FORWARD_PREVIOUS;
-        end else if (previous_valid && previous_tone == tag_tone[7]) begin
+        end else if (previous_valid && previous_tone == tag_tone[8]) begin
             forward_select <= FORWARD_SECOND;
         end else begin
             forward_select <= FORWARD_NONE;
@@ -570,14 +570,14 @@ module comb_update (
             write_last     <= 1'b0;
             previous_valid <= 1'b0;
         end else begin
-            write_valid    <= tag8_writes;
-            write_last     <= tag8_writes && tag_last[8] && tag_pass[8] == PASS_SYMBOL1;
+            write_valid    <= tag9_writes;
+            write_last     <= tag9_writes && tag_last[9] && tag_pass[9] == PASS_SYMBOL1;
             previous_valid <= write_valid;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        write_tone    <= tag_tone[8];
+        write_tone    <= tag_tone[9];
         write_data    <= {updated_re, updated_im};
         previous_tone <= write_tone;
         previous_data <= write_data;
@@ -587,7 +587,7 @@ module comb_update (
     assign finish = write_valid && write_last;
 
     // COMB READS
-    // Alignment reads H one cycle after the capture read, updates read it six cycles after.
+    // Alignment reads H one cycle after the capture read, updates read it seven cycles after.
     logic       read_valid;
     logic [7:0] read_tone;
 
@@ -595,7 +595,7 @@ module comb_update (
         if (!rst_n) begin
             read_valid <= 1'b0;
         end else begin
-            read_valid <= (issue_valid && issue_pass == PASS_ALIGN) || (tag_valid[5] && tag_pass[5][1]);
+            read_valid <= (issue_valid && issue_pass == PASS_ALIGN) || (tag_valid[6] && tag_pass[6][1]);
         end
     end
 
@@ -603,7 +603,7 @@ module comb_update (
         if (issue_valid && issue_pass == PASS_ALIGN) begin
             read_tone <= issue_tone;
         end else begin
-            read_tone <= tag_tone[5];
+            read_tone <= tag_tone[6];
         end
     end
 
@@ -637,7 +637,27 @@ module comb_update (
     end
 
     collision_forwarded: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        !(tag8_writes && second_valid && second_tone == tag_tone[8] && forward_select == FORWARD_NONE));
+        !(tag9_writes && second_valid && second_tone == tag_tone[9] && forward_select == FORWARD_NONE));
+
+    // The update of a tone reads its slot on port B two cycles before, so the loop from read
+    // address to write-back is four cycles. A port A write to the slot in that cycle or in the
+    // two after it is still pending at the read and must reach the update, newest first.
+    logic [8:0] update_slot;
+
+    assign update_slot = {lane_index[0], tag_tone[9]};
+
+    comb_loop_four_cycles: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        tag9_writes |-> $past(comb_b_men[comb_macro], 2) && $past(comb_b_addr[comb_macro], 2) == update_slot);
+
+    pending_write_forwarded: assert property (@(posedge gated_clk) disable iff (!rst_n)
+        tag9_writes |->
+            ((comb_a_men[comb_macro] && comb_a_addr[comb_macro] == update_slot)
+                 ? current == comb_a_din[comb_macro]
+             : ($past(comb_a_men[comb_macro]) && $past(comb_a_addr[comb_macro]) == update_slot)
+                 ? current == $past(comb_a_din[comb_macro])
+             : ($past(comb_a_men[comb_macro], 2) && $past(comb_a_addr[comb_macro], 2) == update_slot)
+                 ? current == $past(comb_a_din[comb_macro], 2)
+             : 1'b1));
 
     // tag_*[1] hold the tone issued in the previous cycle.
     tone_per_cycle: assert property (@(posedge gated_clk) disable iff (!rst_n)
@@ -649,6 +669,6 @@ module comb_update (
           && !(issue_valid && issue_tone == 8'd0 && issue_pass == tag_pass[1] + 2'd1)));
 
     comb_reads_exclusive: assert property (@(posedge gated_clk) disable iff (!rst_n)
-        !(issue_valid && issue_pass == PASS_ALIGN && tag_valid[5] && tag_pass[5][1]));
+        !(issue_valid && issue_pass == PASS_ALIGN && tag_valid[6] && tag_pass[6][1]));
 
 endmodule

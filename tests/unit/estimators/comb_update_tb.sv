@@ -4,7 +4,7 @@
 module comb_update_tb;
 
     localparam int TIMEOUT  = 20000;
-    localparam int MAX_RUNS = 32;
+    localparam int MAX_RUNS = 64;
     localparam int RUN_WORDS = 12;
 
     logic clk = 1'b0;
@@ -188,6 +188,11 @@ module comb_update_tb;
         $readmemh({dir, "/comb.hex"}, comb_image);
         $readmemh({dir, "/runs.hex"}, runs);
         run_count = int'(runs[0]);
+        if (run_count > MAX_RUNS) begin
+            $display("ERROR %0d runs listed, at most %0d fit", run_count, MAX_RUNS);
+            bench_errors = bench_errors + 1;
+            run_count = MAX_RUNS;
+        end
 
         repeat (4) @(negedge clk);
         rst_n = 1'b1;

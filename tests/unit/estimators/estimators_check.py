@@ -42,16 +42,28 @@ def write_hex(path, words, digits):
             handle.write(f"{word & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
-def read_log(directory):
+def log_problems(lines):
+    problems = []
+    if not any(line.startswith("END errors 0") for line in lines):
+        problems.append("testbench did not end cleanly (END errors 0 missing)")
+    for line in lines:
+        if "ERROR" in line or "Assertion failed" in line or "%Error" in line:
+            problems.append(f"testbench reported: {line}")
+    return problems
+
+
+def load_log(directory):
     path = Path(directory) / "simulation.log"
     if not path.exists():
         raise SystemExit(f"FAIL missing {path}")
     lines = path.read_text().splitlines()
-    if not any(line.startswith("END errors 0") for line in lines):
-        raise SystemExit("FAIL testbench did not end cleanly (END errors 0 missing)")
-    for line in lines:
-        if "ERROR" in line or "Assertion failed" in line or "%Error" in line:
-            raise SystemExit(f"FAIL testbench reported: {line}")
+    return lines, log_problems(lines)
+
+
+def read_log(directory):
+    lines, problems = load_log(directory)
+    if problems:
+        raise SystemExit("FAIL " + problems[0])
     return lines
 
 
@@ -76,6 +88,27 @@ COMB_RUNS = [
     (3, 0, 0, 5, 156, 2, 2048, 1023, 3, 6, 11),
     (0, 0, 1, 2, 4, 9, 0, 300, 0, 0, 0),
     (0, 0, 1, 4, 3, 9, 0, 300, 0, 0, 0),
+    # Recurrence at distances 1 to 5, a load occasion and then an averaging one on a lane of each macro
+    (1, 1, 1, 4, 1, 6, 211, 12, 4, 2, 9),
+    (2, 1, 0, 6, 1, 6, 211, 12, 4, 2, 9),
+    (1, 0, 1, 1, 1, 14, 3000, 640, 17, 5, 12),
+    (2, 0, 0, 7, 1, 14, 3000, 640, 17, 5, 12),
+    (0, 1, 1, 1, 2, 1021, 58, 999, 9, 7, 1),
+    (3, 1, 0, 5, 2, 1021, 58, 999, 9, 7, 1),
+    (0, 0, 1, 3, 2, 497, 1400, 44, 30, 11, 3),
+    (3, 0, 0, 2, 2, 497, 1400, 44, 30, 11, 3),
+    (1, 1, 1, 7, 3, 258, 4093, 321, 2, 0, 13),
+    (3, 1, 0, 2, 3, 258, 4093, 321, 2, 0, 13),
+    (1, 0, 1, 5, 3, 1019, 700, 876, 25, 6, 8),
+    (3, 0, 0, 4, 3, 1019, 700, 876, 25, 6, 8),
+    (0, 1, 1, 3, 4, 611, 9, 150, 14, 3, 10),
+    (2, 1, 0, 5, 4, 611, 9, 150, 14, 3, 10),
+    (0, 0, 1, 7, 4, 84, 2222, 1005, 6, 1, 13),
+    (2, 0, 0, 6, 4, 84, 2222, 1005, 6, 1, 13),
+    (1, 1, 1, 6, 5, 333, 1111, 555, 19, 4, 9),
+    (2, 1, 0, 1, 5, 333, 1111, 555, 19, 4, 9),
+    (1, 0, 1, 1, 5, 1002, 64, 88, 11, 12, 2),
+    (2, 0, 0, 3, 5, 1002, 64, 88, 11, 12, 2),
 ]
 
 
@@ -105,57 +138,66 @@ def comb_prepare(directory):
     write_hex(Path(directory) / "runs.hex", runs, 8)
 
 
+def comb_run(capture, comb, run):
+    """Returns the comb image after one run, with the run's Hn and alignment angle."""
+    lane, load, first_lane, alpha, tones, tone_base, seq_start, n_id, n_s, l0, l1 = run
+    comb = list(comb)
+    count = min(max(tones, 1), 256)
+    bins = (tone_base + 4 * np.arange(count)) & 1023
+    positions = fm.BITREV10[bins]
+    hn = []
+    for symbol, symbol_l in enumerate((l0, l1)):
+        y_re = capture[lane, symbol, positions, 0]
+        y_im = capture[lane, symbol, positions, 1]
+        sr, si = fm.scrambling_signs(n_id, n_s, symbol_l, seq_start, count)
+        hn.append(fm.descramble(y_re, y_im, sr, si))
+    macro = lane >> 1
+    addresses = [macro * 512 + (lane & 1) * 256 + k for k in range(count)]
+    h = [unpack(comb[a]) for a in addresses]
+    h_re = np.array([v[0] for v in h], dtype=np.int64)
+    h_im = np.array([v[1] for v in h], dtype=np.int64)
+    if load:
+        rot = hn
+        theta = None
+    else:
+        d_re = int(np.sum(hn[0][0] * h_re + hn[0][1] * h_im))
+        d_im = int(np.sum(hn[0][1] * h_re - hn[0][0] * h_im))
+        theta = fm.cordic_angle(d_re, d_im)
+        q = fm.phase_index(theta)
+        rot = [fm.rotate(*hn[0], q), fm.rotate(*hn[1], q)]
+    if load:
+        h_re, h_im = rot[0][0].copy(), rot[0][1].copy()
+    else:
+        h_re = fm.iir(h_re, rot[0][0], alpha)
+        h_im = fm.iir(h_im, rot[0][1], alpha)
+    h_re = fm.iir(h_re, rot[1][0], alpha)
+    h_im = fm.iir(h_im, rot[1][1], alpha)
+    for k, a in enumerate(addresses):
+        comb[a] = pack(h_re[k], h_im[k])
+    return comb, hn, theta, count
+
+
 def comb_model(directory):
     capture = np.load(Path(directory) / "capture.npy")
     comb = [int(w) for w in np.load(Path(directory) / "comb.npy")]
     results = []
     corr = [0, 0]
-    for lane, load, first_lane, alpha, tones, tone_base, seq_start, n_id, n_s, l0, l1 in COMB_RUNS:
-        count = min(max(tones, 1), 256)
-        bins = (tone_base + 4 * np.arange(count)) & 1023
-        positions = fm.BITREV10[bins]
-        hn = []
-        for symbol, symbol_l in enumerate((l0, l1)):
-            y_re = capture[lane, symbol, positions, 0]
-            y_im = capture[lane, symbol, positions, 1]
-            sr, si = fm.scrambling_signs(n_id, n_s, symbol_l, seq_start, count)
-            hn.append(fm.descramble(y_re, y_im, sr, si))
-        macro = lane >> 1
-        addresses = [macro * 512 + (lane & 1) * 256 + k for k in range(count)]
-        h = [unpack(comb[a]) for a in addresses]
-        h_re = np.array([v[0] for v in h], dtype=np.int64)
-        h_im = np.array([v[1] for v in h], dtype=np.int64)
-        if load:
-            rot = hn
-            theta = None
-        else:
-            d_re = int(np.sum(hn[0][0] * h_re + hn[0][1] * h_im))
-            d_im = int(np.sum(hn[0][1] * h_re - hn[0][0] * h_im))
-            theta = fm.cordic_angle(d_re, d_im)
-            q = fm.phase_index(theta)
-            rot = [fm.rotate(*hn[0], q), fm.rotate(*hn[1], q)]
-        if load:
-            h_re, h_im = rot[0][0].copy(), rot[0][1].copy()
-        else:
-            h_re = fm.iir(h_re, rot[0][0], alpha)
-            h_im = fm.iir(h_im, rot[0][1], alpha)
-        h_re = fm.iir(h_re, rot[1][0], alpha)
-        h_im = fm.iir(h_im, rot[1][1], alpha)
-        for k, a in enumerate(addresses):
-            comb[a] = pack(h_re[k], h_im[k])
-        if first_lane:
+    for run in COMB_RUNS:
+        comb, hn, theta, count = comb_run(capture, comb, run)
+        if run[2]:
             corr = [0, 0]
         corr[0] += int(np.sum(hn[1][0] * hn[0][0] + hn[1][1] * hn[0][1]))
         corr[1] += int(np.sum(hn[1][1] * hn[0][0] - hn[1][0] * hn[0][1]))
-        results.append({"comb": list(comb), "corr": tuple(corr), "load": load, "theta": theta, "count": count})
+        results.append({"comb": list(comb), "corr": tuple(corr), "load": run[1], "theta": theta, "count": count})
     return results
 
 
 def comb_check(directory):
-    lines = read_log(directory)
+    lines, problems = load_log(directory)
     expected = comb_model(directory)
     runs = {}
     dumps = {}
+    assertions = {}
     for line in lines:
         match = re.match(r"RUN (\d+) cycles (\d+) load_done (\d+) corr (-?\d+) (-?\d+)", line)
         if match:
@@ -163,33 +205,62 @@ def comb_check(directory):
         match = re.match(r"COMB (\d+) (\d) (\d+) ([0-9a-f]{8})", line)
         if match:
             dumps.setdefault(int(match[1]), {})[int(match[2]) * 512 + int(match[3])] = int(match[4], 16)
-    failures = 0
-    if len(runs) != len(expected):
-        print(f"FAIL {len(runs)} runs reported, {len(expected)} expected")
-        return 1
-    print("run  lane load tones alpha cycles  result")
+        match = re.search(r"^\[(\d+)\].*Assertion failed in [\w.]*\.(\w+):", line)
+        if match:
+            assertions.setdefault(match[2], []).append(int(match[1]))
+
+    # Log problems are listed, then every reported run is still compared with the model.
+    for problem in problems[:5]:
+        print(f"FAIL {problem}")
+    if len(problems) > 5:
+        print(f"FAIL {len(problems) - 5} more problems in the log")
+    for name, times in sorted(assertions.items(), key=lambda item: item[1][0]):
+        print(f"ASSERTION {name} failed {len(times)} times, first at {times[0]}")
+
+    # Each run is also modelled from the image the bench read back before it, which names the
+    # run that first went wrong instead of every run after it.
+    capture = np.load(Path(directory) / "capture.npy")
+    before = [int(w) for w in np.load(Path(directory) / "comb.npy")]
+    differing = 0
+    missing = 0
+    print("run  lane macro load tones alpha cycles  result")
     for index, model in enumerate(expected):
+        run = COMB_RUNS[index]
+        if index not in runs:
+            missing += 1
+            before = None
+            print(f"{index:3d}  {run[0]:4d} {run[0] >> 1:5d} {run[1]:4d} {model['count']:5d} {run[3]:5d}      -  missing")
+            continue
         cycles, load_done, corr_re, corr_im = runs[index]
-        problems = []
+        findings = []
         if load_done != model["load"]:
-            problems.append("load_done")
+            findings.append("load_done")
         if (corr_re, corr_im) != model["corr"]:
-            problems.append(f"corr {corr_re},{corr_im} expected {model['corr'][0]},{model['corr'][1]}")
+            findings.append(f"corr {corr_re},{corr_im} expected {model['corr'][0]},{model['corr'][1]}")
         dump = dumps.get(index, {})
         if len(dump) != 1024:
-            problems.append(f"comb dump has {len(dump)} words")
+            findings.append(f"comb dump has {len(dump)} words")
         else:
             wrong = [a for a in range(1024) if dump[a] != model["comb"][a]]
             if wrong:
                 a = wrong[0]
-                problems.append(f"{len(wrong)} comb words differ, first at macro {a // 512} word {a % 512}: "
+                findings.append(f"{len(wrong)} comb words differ, first at macro {a // 512} word {a % 512}: "
                                 f"{dump[a]:08x} expected {model['comb'][a]:08x}")
-        run = COMB_RUNS[index]
-        status = "ok" if not problems else "FAIL " + "; ".join(problems)
-        failures += bool(problems)
-        print(f"{index:3d}  {run[0]:4d} {run[1]:4d} {model['count']:5d} {run[3]:5d} {cycles:6d}  {status}")
-    print(("PASS" if failures == 0 else f"FAIL {failures} runs") + " comb_update")
-    return 1 if failures else 0
+            if before is not None:
+                local = comb_run(capture, before, run)[0]
+                own = [a for a in range(1024) if dump[a] != local[a]]
+                if own:
+                    findings.append(f"{len(own)} wrong from this run's own update")
+        before = [dump[a] for a in range(1024)] if len(dump) == 1024 else None
+        status = "ok" if not findings else "FAIL " + "; ".join(findings)
+        differing += bool(findings)
+        print(f"{index:3d}  {run[0]:4d} {run[0] >> 1:5d} {run[1]:4d} {model['count']:5d} {run[3]:5d} {cycles:6d}  {status}")
+    if differing or missing or problems:
+        print(f"FAIL comb_update: {differing} runs differ from the model, {missing} runs missing, "
+              f"{len(problems)} problems in the log")
+        return 1
+    print("PASS comb_update")
+    return 0
 
 
 # DELAY PROFILE
