@@ -45,7 +45,7 @@ bench-figures:
 
 # LAYOUT
 # These read the final files that the flow and sign-off left in build/, and never build them.
-.PHONY: scan-sim clock-tree gray-bus check-gds own-checks
+.PHONY: scan-sim clock-tree gray-bus check-gds spare-cells own-checks
 scan-sim:
 	python3 scripts/scan_sim.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --out $(OWN_REPORTS)/scan --report $(OWN_REPORTS)/scan_sim.txt
 
@@ -68,6 +68,13 @@ gray-bus:
 
 check-gds:
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(OWN_GDS) --report $(OWN_REPORTS)/check_gds.txt
+
+spare-cells:
+	@mkdir -p $(OWN_REPORTS)
+	SPARE_LAYOUT=$(OWN_LAYOUT) SPARE_REPORT=$(OWN_REPORTS)/spare_cells.txt \
+	    openroad -no_init -exit scripts/spare_cells.tcl > $(OWN_REPORTS)/spare_cells.log 2>&1 \
+	    || { tail -5 $(OWN_REPORTS)/spare_cells.log; exit 1; }
+	tail -1 $(OWN_REPORTS)/spare_cells.txt
 
 # VIEWS
 # The hand-off views are read back as the chip top reads them. A part that
@@ -104,7 +111,7 @@ pin-order:
 	python3 scripts/pin_order.py --lef views/$(FLOW_TOP).lef --output doc/pin_order.rst
 
 own-checks:
-	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds bench-figures
+	$(MAKE) -k xcheck scan-sim clock-tree gray-bus check-gds spare-cells bench-figures
 
 # VIEW TIMING
 # The block's Liberty model in a wrapper top against the flat block with

@@ -74,15 +74,23 @@ set l_area [expr {[area $die] - [area $notch_box]}]
 
 # UTILIZATION
 # Cells, taps and macros over the L, and the same over the whole box as
-# signoff prints it.
+# signoff prints it. Spare cells come on top of the planned utilization, so
+# the L's figure leaves them out and the box's counts them.
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set size [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^spare_\d+_[a-z]+_\d+$} [$inst getName]]} {
+        set spare_used [expr {$spare_used + $size}]
+    } else {
+        set used [expr {$used + $size}]
+    }
 }
 set over_l [expr {100.0 * $used / $l_area}]
-set over_box [expr {100.0 * $used / [area $die]}]
-set figures [format "%.1f%% of the L (%.3f mm2), %.1f%% of the box" $over_l [expr {$l_area / 1e6}] $over_box]
+set over_box [expr {100.0 * ($used + $spare_used) / [area $die]}]
+set figures [format "%.1f%% of the L (%.3f mm2) without %.0f um2 of spare cells, %.1f%% of the box" \
+    $over_l [expr {$l_area / 1e6}] $spare_used $over_box]
 if {$stage eq "start"} {
     if {abs($over_l - $utilization_target) <= $utilization_tolerance} {
         verdict PASS utilization "$figures, target $utilization_target% +- $utilization_tolerance"

@@ -648,9 +648,11 @@ for {set round 1} {$round <= 4} {incr round} {
             puts [format "FLOW memory %s at %.3f ns, read slack %.3f ns, %d buffers" \
                 [get_full_name [lindex $pins 0]] $early $slack $count]
         } else {
+            # The count is rounded, but never takes a branch past the latest
+            # register, or the top of the window would rise with each round.
             set floor [expr {$latest - ($reads ? $capture_window : $clock_window)}]
             set delay [expr {min($floor - $early, $latest - $late)}]
-            set count [expr {int(round($delay / $unit_delay))}]
+            set count [expr {min(int(round($delay / $unit_delay)), int(floor(($latest - $late) / $unit_delay)))}]
         }
         if {$count > 0} {
             insert_delay $pins $count

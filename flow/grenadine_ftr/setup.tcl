@@ -112,6 +112,25 @@ set pdn_macro_m5_width 2.0
 set pdn_macro_m5_pitch 20.0
 set pdn_macro_m5_clear 15.0
 
+# PARASITIC ESTIMATES
+# Layer resistance and capacitance per um at nominal wires. The kit's table
+# gives Metal5 0.086 fF/um, under half of what extraction gives: fitted over
+# r28's 21,000 routed nets of 50 um and more, Metal5 took 0.19 fF/um, and
+# Metal3 and Metal4 came within 3% of the table. With the kit's figure the
+# global route put 697 nets, mostly on Metal5, at under half their extracted
+# capacitance, among them a comb update operand (0.10 pF estimated, 0.25 pF
+# extracted at the slow corner). Metal2 fits 30% under the table but keeps
+# it, because the router's lengths of short nets run long. Each corner takes
+# the extraction's factor.
+set estimate_layer_rc {
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 1.93E-04
+}
+set estimate_cap_factor(slow) 1.12
+set estimate_cap_factor(fast) 0.88
+
 # PLACEMENT
 set place_density 0.62
 set tie_group 8

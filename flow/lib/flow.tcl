@@ -34,6 +34,17 @@ proc flow::load {stage} {
     read_db $::build/$stage.odb
     set_dont_use $::dont_use_cells
     source $::platform_dir/setRC.tcl
+    flow::set_estimate_rc
+}
+
+# Routing layers take the block's own table at each corner, vias the kit's.
+proc flow::set_estimate_rc {} {
+    foreach corner $::corners {
+        foreach {layer resistance capacitance} $::estimate_layer_rc {
+            set scaled [expr {$capacitance * $::estimate_cap_factor($corner)}]
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $scaled
+        }
+    }
 }
 
 # Cells added since the grid was built join the supplies before each save.

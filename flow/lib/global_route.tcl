@@ -87,11 +87,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The router's estimate takes nominal wires, while the slow corner's
-# extraction takes 12% more capacitance, and detailed routes detour further.
-# With a margin of 5%, the routed r16 layout had 263 pins over their slew or
-# capacitance limits at the slow corner, on 177 nets, 122 of the nets 10% to
-# 50% over, so the limits are taken 20% tight here.
+# Detailed routes detour further than the router's estimate. With a margin of
+# 5%, and nominal wires in the estimate, the routed r16 layout had 263 pins
+# over their slew or capacitance limits at the slow corner, on 177 nets, 122 of
+# the nets 10% to 50% over, so the limits are taken 20% tight here. The
+# margin was not measured again once the estimate took the slow corner's 12%
+# and Metal5 at its extracted capacitance.
 set limit_margin 20
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

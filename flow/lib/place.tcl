@@ -103,6 +103,9 @@ foreach tie [flow::insts_of_master [dict keys $tie_pins]] {
 }
 puts "FLOW tie cells after splitting: $tie_count"
 
+# SPARE CELLS
+source $::env(FLOW_LIB)/spares.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -12,18 +12,28 @@ estimate_parasitics -placement
 
 # CONSTRAINED PATHS
 # Every endpoint must be timed and every input must have a delay, so any
-# warning from check_setup fails the report. The one exception is a scan input
-# before the chains are stitched, which is counted and named.
+# warning from check_setup fails the report. The exceptions are a scan input
+# before the chains are stitched, and the clock pin of a spare flop, which is
+# tied low until a fix uses it. Both are counted.
 tee -variable setup_log -quiet "check_setup -verbose"
 puts -nonewline $setup_log
 set open_scan 0
+set spare_clocks 0
+set unclocked 0
 set problems {}
 foreach line [split $setup_log \n] {
     if {[regexp {^\s+(\S+/SCD)$} $line -> name] && [[sta::find_pin $name] net] eq "NULL"} {
         incr open_scan
+    } elseif {[regexp {^\s+spare_\d+_flop_\d+/CLK$} $line]} {
+        incr spare_clocks
+    } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> unclocked]} {
+        continue
     } elseif {[string trim $line] ne "" && ![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
         lappend problems $line
     }
+}
+if {$unclocked != $spare_clocks} {
+    lappend problems "$unclocked unclocked register pins, of which $spare_clocks are spare flop clocks"
 }
 if {[llength $problems]} {
     error "check_setup in $mode at $stage:\n[join $problems \n]"
@@ -32,9 +42,9 @@ if {$open_scan && $stage ni {place repair detail}} {
     error "$open_scan scan inputs are open after the chains were stitched"
 }
 if {$open_scan} {
-    puts "FLOW check_setup $mode: $open_scan scan inputs wait for the chains, nothing else unconstrained"
+    puts "FLOW check_setup $mode: $open_scan scan inputs wait for the chains, $spare_clocks spare flop clocks tied, nothing else unconstrained"
 } else {
-    puts "FLOW check_setup $mode: clean"
+    puts "FLOW check_setup $mode: clean, $spare_clocks spare flop clocks tied"
 }
 
 # SLACK BY CORNER
