@@ -636,6 +636,12 @@ for {set round 1} {$round <= 4} {incr round} {
     }]]
     set latest [tcl::mathfunc::max {*}$register_arrivals]
     set earliest [tcl::mathfunc::min {*}$register_arrivals]
+    set top_branch ""
+    foreach branch $branches {
+        if {[lindex $branch 2] ne "memory" && [tcl::mathfunc::max {*}[lindex $branch 1]] == $latest} {
+            set top_branch [get_full_name [lindex $branch 0 0]]
+        }
+    }
     set added 0
     foreach branch $branches {
         lassign $branch pins arrivals kind reads
@@ -659,8 +665,8 @@ for {set round 1} {$round <= 4} {incr round} {
             incr added $count
         }
     }
-    puts [format "FLOW balancing round %d: core_clk registers %.3f to %.3f ns in %d branches, %d buffers added at %.3f ns each" \
-        $round $earliest $latest [llength $branches] $added $unit_delay]
+    puts [format "FLOW balancing round %d: core_clk registers %.3f to %.3f ns in %d branches, %d buffers added at %.3f ns each, latest branch at %s" \
+        $round $earliest $latest [llength $branches] $added $unit_delay $top_branch]
     if {!$added} {
         break
     }

@@ -52,6 +52,45 @@ foreach box $notch {
     odb::dbBlockage_create $block {*}$box
 }
 
+# READ REGISTERS
+# Global placement can leave a memory's read register on the far side of the
+# memory from its pin. On the comb update's register-stage trial 12 port A
+# registers of the lower comb memory lay south of it, and their clock gate's
+# net then ran round the memory and set the core tree's latest register at
+# 3.05 ns, 0.36 ns behind the next branch. Such a register is moved to its
+# pin, one row outside the halo, and the detail stage legalises it.
+set moved 0
+foreach memory [$block getInsts] {
+    if {![[$memory getMaster] isBlock]} {
+        continue
+    }
+    set box [$memory getBBox]
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set pins_on_top [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])}]
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register eq $memory} {
+                continue
+            }
+            set row [[$register getMaster] getHeight]
+            lassign [$register getLocation] x y
+            if {$pins_on_top && $y < [$box yMin]} {
+                $register setLocation $pin_x [expr {[$box yMax] + [flow::dbu $macro_halo] + $row}]
+            } elseif {!$pins_on_top && $y > [$box yMax]} {
+                $register setLocation $pin_x [expr {[$box yMin] - [flow::dbu $macro_halo] - 2 * $row}]
+            } else {
+                continue
+            }
+            incr moved
+        }
+    }
+}
+puts "FLOW read registers moved to their memory's pin edge: $moved"
+
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, and repair never buffers a
 # constant net. Its loads are split here by place, in squares of tie_square um
