@@ -53,8 +53,8 @@ foreach box $notch {
 }
 
 # READ REGISTERS
-# Global placement can leave a memory's read register on the far side of the
-# memory from its pin. On the comb update's register-stage trial 12 port A
+# Global placement can leave a memory's read register behind the memory, on
+# the far side from its pin. On the comb update's register-stage trial 12 port A
 # registers of the lower comb memory lay south of it, and their clock gate's
 # net then ran round the memory and set the core tree's latest register at
 # 3.05 ns, 0.36 ns behind the next branch. Such a register is moved to its
@@ -78,6 +78,9 @@ foreach memory [$block getInsts] {
             }
             set row [[$register getMaster] getHeight]
             lassign [$register getLocation] x y
+            if {$x < [$box xMin] || $x > [$box xMax]} {
+                continue
+            }
             if {$pins_on_top && $y < [$box yMin]} {
                 $register setLocation $pin_x [expr {[$box yMax] + [flow::dbu $macro_halo] + $row}]
             } elseif {!$pins_on_top && $y > [$box yMax]} {
