@@ -295,3 +295,94 @@ plusarg, and the cases they play are in ``tests/cases/``.
        on those routes. On r28's global-route database it then saw 19 misses, the worst
        -0.186 ns at ``scan_out[0]``, and met hold with 14 buffers in 11 minutes.
      - Shift hold stage log of run r28 and of the stage run again on its database.
+   * - R31
+     - On r28 the extracted route read -1.65 ns before the ECO rounds where global route had read
+       -0.09 ns. Over r28's worst 100 endpoints the global route read 0.60 ns better on average,
+       and 744 nets came out of extraction at over twice their global-route capacitance.
+     - high
+     - The cause is the estimate's Metal5 capacitance, 0.086 fF/um from the kit's layer table
+       against 0.193 fF/um fitted to r28's extraction. 697 of the 744 nets were long Metal5
+       nets, the other 47 short nets inside one routing cell. Routed length followed the guides
+       (median ratio 1.01), so neither layer assignment nor detours caused it. Global-route
+       timing now takes Metal5 at 0.193 fF/um and each corner's extraction factor (section
+       Routing). On r28's route that took the mean difference to -0.10 ns.
+     - Worst 100 endpoints at global route and on the extracted route of r28 and of run r29.
+   * - R32
+     - The comb update's conjugate multiplier lies south and west of the lower comb memory, with
+       its operand registers on both sides of it.
+     - medium
+     - A fence at the comb channel's east mouth held the multiplier and its operand registers
+       beside the accumulators, but raised the core tree's latest register from 2.88 to 3.01 ns
+       before balancing, and balancing then diverged (3.22 ns after two rounds, run r29b). The
+       multiplier is therefore not fenced. The register stage after its pre-adders leaves the
+       operand run a cycle with only the operand multiplexer and a 17-bit adder in it.
+     - Tree stage logs of runs r29a and r29b, placement of the worst path in run r29.
+   * - R33
+     - With plain rounding the core tree's balancing chains could take a branch up to half a
+       buffer past the latest register, and the top then rose in every round: 2.88 to 3.06 ns
+       in four rounds on run r29a.
+     - medium
+     - A chain never takes a branch past the latest register (section Clock trees).
+     - Balancing rounds of run r29 in its tree stage log.
+   * - R34
+     - Global placement left 12 of the lower comb memory's port A read registers south of the
+       memory, away from its pins, on run r29c. Their clock gate's net ran round the memory, and
+       that branch set the core tree's latest register at 3.05 ns before balancing, 0.36 ns
+       behind the next branch.
+     - high
+     - The place stage moves a read register that lies behind its memory, within the memory's
+       width on the far side from the pins, to the memory's pin edge before legalisation
+       (section Clock trees). Registers beside a memory stay: moving a capture memory's 18
+       registers from the spine to its pins set the latest branch at 3.22 ns (run r29d).
+     - Place stage log of run r29 and its tree stage's latest branch.
+   * - R35
+     - The locked cases hold 1, 2, 3, 156 and 256 tones, so no top-level case meets a word that
+       recurs at distance 4, the first distance at which the comb loop needs no forwarding, nor
+       distance 5. A five-cycle loop would read that word stale.
+     - medium
+     - The comb update's unit test runs 1 to 5 tones as load and averaging passes on both comb
+       memories. Two assertions check the loop at the macro ports: the update reads its slot on
+       port B two cycles earlier (``comb_loop_four_cycles``), and takes the newest port A write
+       to that slot in those cycles (``pending_write_forwarded``).
+     - ``make -C tests/unit/estimators comb`` (38 runs) and ``mutants``: the mutants without
+       forwarding from the write stage, the previous or the second write, with the read one
+       cycle early or late, and a five-cycle loop are each rejected by the comparison and by
+       the assertion named in the Makefile.
+   * - R36
+     - Release 1.0 had no spare cells, so a functional fix after tape-out would need new base
+       layers. A dont_touch spare flop stops the tree builder (ODB-0370), and a spare scan flop
+       would be stitched into a chain.
+     - medium
+     - 81 spare groups of inverters, NAND2, NOR2, a multiplexer, a buffer and a non-scan flop
+       with reset are placed after global placement with their inputs tied (section Spare
+       cells). The gates and their ties are dont_touch, the flops are not.
+     - ``make spare-cells`` on the final database of run r29.
+   * - R37
+     - Sign-off's ``rebuilt`` check compares the committed views with the ones just built. Views
+       committed from another build than the one signed off would fail it, and so would views
+       that differ between two builds of the same commit.
+     - medium
+     - The release layout is built once from an empty folder, its views are committed, and
+       ``make signoff`` at that commit reuses its stages by content hash. A second build of the
+       same commit from an empty folder is compared with it file by file.
+     - Runs r29 and r29x.
+   * - R38
+     - A capture memory's read has no logic between the memory's output pins and its read
+       register, so only the memory clock's lead and the register's place move it. More lead
+       lowers the memory clock below the register window and widens the skew by as much.
+     - medium
+     - The budget is written in the block plan (section Memory read budget). With the new
+       estimate the east capture memories' reads read 0.23 and 0.27 ns at the tree stage, took
+       no lead at the 0.15 ns read margin, and set the bottom of the tree at 2.007 ns, for
+       0.702 ns of skew (run r29). A margin of 0.05 ns delayed them by one buffer and gave
+       0.593 ns, with the worst read at 0.111 ns (run r29e).
+     - Tree stage logs of runs r29 and r29e, sign-off's worst read in run r29s.
+   * - R39
+     - Routing added 0.126 ns of core_clk skew on r28 (0.550 ns at the tree stage, 0.676 ns
+       final) and 0.14 ns on r24, out of the 0.15 ns left for it.
+     - medium
+     - The tree stage is held to 0.66 ns and placement ideas are judged there (block plan,
+       section Clock trees). With the estimate of row R31 the routed tree of r29 read 0.719 ns
+       against 0.702 ns at the tree stage, 0.017 ns added.
+     - Project tree script on r29's routed database with the route's extraction, and on the
+       final database with sign-off's parasitics (run r29s).

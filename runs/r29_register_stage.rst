@@ -1,0 +1,148 @@
+r29: register stage in the comb multiplier, estimate and spare cells
+=====================================================================
+
+r29 is the layout of release 1.1, built by ``make flow`` and ``make views``
+from an empty build folder at commit 7c9ad77 in one go. Against r28 it has
+three changes:
+
+- the comb update's multiplier registers its pre-adders, so the multiplier
+  cycle starts at a flop, and the update's comb read moves one cycle later
+  with the loop kept at four cycles (54f6a94);
+- global-route timing takes Metal5 at its extracted capacitance and each
+  corner's extraction factor, balancing chains never pass the latest
+  register, and 81 spare-cell groups are placed after global placement
+  (4775570);
+- the place stage moves a read register that lies behind its memory to the
+  memory's pin edge (7a9c114, 7c9ad77).
+
+Trials before the build
+-----------------------
+
+Each trial ran from an empty build folder to the tree stage or global route
+and was judged there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, change
+     - Latest register before balancing (ns)
+     - Tree after balancing (ns)
+     - Outcome
+   * - r29a
+     - register stage only (working tree of 54f6a94)
+     - 2.876
+     - 2.479 to 3.056, skew 0.577
+     - global route -1.73 ns before repair, 0.00 after, on the old estimate; the top rose in
+       every balancing round
+   * - r29b
+     - r29a with a fence for the multiplier at the comb channel's east mouth
+     - 3.007
+     - 3.215 after two rounds
+     - stopped in the tree stage
+   * - r29c
+     - 4775570: Metal5 estimate, bounded balancing chains, spare cells
+     - 3.045 (lower comb memory's port A pin gate)
+     - 2.524 to 3.084
+     - stopped at global route
+   * - r29d
+     - 7a9c114: read registers behind or beside a memory moved to its pins
+     - 3.217 (a capture memory's pin gate)
+     - 2.672 to 3.197
+     - stopped in the tree stage
+
+On r28 the latest register before balancing was at 2.547 ns.
+
+- r29a: the multiplier's cells spread from x 78 to 1,081 um and y 1,238 to
+  1,748 um, south and west of the lower comb memory, as on r28. Balancing
+  rounded its chains to the nearest buffer, so a branch just below the top
+  could pass it, and the top rose by 0.18 ns over four rounds.
+- r29b: the fence (x 1,170 to 1,557 um, y 1,383 to 1,773 um, 55% full) held
+  the multiplier and its operand registers at the channel's mouth, beside the
+  accumulators. The accumulators followed it into the mouth, and the comb
+  channel's clock buffer took 334 sinks of the comb update's gated clock,
+  fed from 517 um away.
+- r29c: the latest branch before balancing was the clock gate of the lower
+  comb memory's port A read registers, 0.36 ns behind the next one. 12 of its
+  32 registers lay south of the memory and 20 at its pins in the comb
+  channel, so the gated net ran round the memory.
+- r29d: the place stage moved every read register on the far side of its
+  memory. That also took 18 registers of a capture memory from the spine,
+  beside the memory, to its pins, while its clock gate stayed in
+  the spine. The rule now moves only registers within the memory's width.
+
+Placement and tree
+------------------
+
+The place stage moved 12 read registers of the lower comb memory's port A
+from south of the memory to its pin edge in the comb channel. The tree's
+latest branch before balancing was then the FFT engine's clock gate at
+2.702 ns, and balancing held the top within 0.012 ns over four rounds
+(910, 67, 10 and 9 buffers)::
+
+   FLOW balancing round 1: core_clk registers 1.226 to 2.702 ns in 250 branches, 910 buffers added
+   FLOW tree after balancing: core_clk registers 2.204 to 2.708 ns, memories 2.007 to 2.465 ns, skew 0.702 ns
+
+The skew at the tree stage, 0.702 ns, is over the 0.66 ns that we hold the
+stage to. The two east capture memories set its bottom at 2.007 ns: their
+reads had 0.229 and 0.265 ns of slack at the tree stage, so they took no
+delay at a read margin of 0.15 ns. On r28 the same reads had 0.67 to
+0.86 ns at the tree stage on the old estimate, and the worst of them
+ended at +0.027 ns at sign-off. A trial from r29's chains stage with a read
+margin of 0.05 ns (r29e) delayed those memories by one buffer and read
+0.593 ns of skew, with the worst read at 0.111 ns at the tree stage.
+
+On the routed database with the route's extraction, the project's tree
+script read core_clk at 1.912 to 2.631 ns, skew 0.719 ns, so routing added
+0.017 ns (r28: 0.126 ns).
+
+The multiplier's 6,873 cells lie at x 72 to 1,077 um and y 1,145 to
+1,754 um, south and west of the lower comb memory as on r28. 23 of them
+stand in the comb channel: the output registers ``product_re`` and
+``product_im``, beside the rotation that they feed. No operand register,
+pre-adder or product gate does (r28: 22 operand registers). The operand
+registers lie at y 1,198 to 1,255 um (``multiply_a``) and 1,417 to
+1,531 um (``multiply_b``).
+
+Global route and the extracted route
+------------------------------------
+
+Global route read -2.32 ns before repair and 0.00 ns after (TNS 0; the
+lockup latches sit at 0 by borrowed time). The detailed route reached
+zero markers in seven passes (26,032 / 8,374 / 7,647 / 97 / 1 / 1 / 0)
+and two antenna rounds (196 and 5 nets). The route stage took 4,433 s
+beside a second build's route for part of it.
+
+Before the ``func`` ECO, the extracted route read 0.00 ns (TNS 0) at the
+slow corner, and the worst register path +0.175 ns
+(``u_mem_access.cap_rdata[488]``, a capture memory read). The worst 100
+endpoints at global route and on the extracted route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r28 (old estimate)
+     - r29
+   * - Worst register setup on the extracted route (ns)
+     - -1.648
+     - +0.175
+   * - Mean of global route minus route over the worst 100 (ns)
+     - +0.60
+     - -0.024
+   * - RMS of the difference (ns)
+     - 1.02
+     - 0.053
+   * - Of the worst 100 within 0.2 ns
+     - 40
+     - 100
+   * - Nets over twice their estimate
+     - 744
+     - 14
+
+Of r29's worst 100, 96 are memory reads into ``u_mem_access`` and 4 the
+scan lockup latches. The comb update's worst path is +0.483 ns
+(``product_re[15]`` to ``rotated[17]``) and the FFT engine's +0.912 ns.
+Of the 14 nets over twice their estimate, 13 are short nets inside one
+routing cell (at most 3.4 fF) and one is a detour that the global route
+planned (81.7 fF).
