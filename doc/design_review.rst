@@ -233,29 +233,25 @@ plusarg, and the cases they play are in ``tests/cases/``.
      - Setup closed by tens of picoseconds after the ECO round. The comb update's conjugate
        multiplier straddles the lower comb memory: its operand registers sit in the comb channel
        and its logic south of the memory, so the operand nets run round the memory (0.66 to
-       0.82 ns on the worst path of r23 and r24).
+       0.82 ns on the worst path of r23 and r24). On r28 the class led on the extracted route
+       before the ECO at -1.648 ns.
      - medium
-     - Open. A placement region at the comb channel's east mouth holds the multiplier there, but
-       with the current tree it raised the tree-stage insertion to 3.16 ns and the skew to 0.85 ns
-       (trial on r24's netlist). On r28 the class leads at global route (29 of the paths under
-       0.2 ns, worst -0.179 ns) and on the extracted route (34 paths, worst -1.648 ns), where one
-       operand multiplexer gate sits in the comb channel and drives 0.27 and 0.25 pF nets
-       through single-drive cells. The ECO's driver buffers close it, and sign-off's worst
-       register path is a capture memory read at +0.027 ns. The aim of 0.05 ns before the ECO is
-       not met. A rebuild at the pinned thread counts has repeated every stage byte for byte as
-       far as it was compared (to the routed database in r28's record), but no rebuild has yet
-       been compared through the ECO rounds. A register stage in the multiplier remains the fix.
-     - Worst 50 setup paths by unit at global route, before the ECO and at sign-off (runs r26,
-       r28, r28s).
+     - Closed. The multiplier registers its pre-adders, so its operand nets run in a cycle of
+       their own with only the operand multiplexer and a 17-bit adder, and the global-route
+       estimate takes Metal5 at its extracted capacitance (row R31). The update's comb read
+       moves one cycle later and the loop stays at four cycles (row R35). On r29 the extracted
+       route met setup before the ECO rounds, worst register +0.175 ns, the comb update's worst
+       path +0.483 ns, and the ECO rounds repaired only hold, slew and capacitance.
+     - Worst 100 endpoints at global route and on the extracted route of run r29; sign-off's
+       worst register path in run r29s.
    * - R26
      - A whole ``make signoff`` took about five hours (r23: 13,402 s of stages and 4,594 s of
        sign-off), longer than is safe to finish in one working session.
      - medium
      - Detailed routing, extraction and the ECO rounds run on 14 threads and the other stages on
        8, pinned in the flow's settings, and sign-off runs with 8 jobs.
-     - Stage times of runs r26 and r28: 10,539 s of flow stages, 877 s of reports and views,
-       about 4,920 s of sign-off and 19 minutes of project checks, about 4.9 hours (r28, r28s),
-       so the four-hour aim is not met. DRC takes 4,909 s of the sign-off run.
+     - Closed by run r28b: a clean clone of release 1.0 ran the whole ``make signoff`` alone in
+       9,690 s. r29's flow stages took 9,174 s beside other runs (row R37).
    * - R27
      - The pending list held a row for the cell estimate, under which no check failed. The
        requirements' estimate of about 31,000 cells came before the RTL, and synthesis gave

@@ -146,3 +146,42 @@ scan lockup latches. The comb update's worst path is +0.483 ns
 Of the 14 nets over twice their estimate, 13 are short nets inside one
 routing cell (at most 3.4 fF) and one is a detour that the global route
 planned (81.7 fF).
+
+ECO rounds
+----------
+
+The rounds repaired hold, slew and capacitance. Setup repair found only the
+four scan lockup latches, at 0 by borrowed time, and changed nothing
+(RSZ-0062).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added or resized
+     - Routed again
+     - Time (s)
+   * - ``func``
+     - 64 hold buffers (81 endpoints, -0.050 to +0.051 ns at the fast corner),
+       9 driver buffers and 2 resized drivers on nets near the slew or
+       capacitance limits, 4 buffers on ``scan_out[1]`` to ``scan_out[4]``,
+       4 drivers resized on the lockup latches' paths by the slow-driver step
+     - 164 nets, then 11 antenna nets; 0 markers
+     - 1,278
+   * - ``shift``
+     - 5 driver buffers on nets near the slew limit
+     - 14 nets; 0 markers
+     - 750
+
+The flow stages from synthesis to GDS took 9,174 s and the reports and
+views 956 s, beside a second build (r29x) up to the second build's route
+and a tree trial (r29e).
+
+Second build
+------------
+
+r29x is a clean clone of 7c9ad77 with an empty build folder, started beside
+r29. Its files equal r29's byte for byte from synthesis to the shift hold
+stage at global route (synthesis netlist, every stage database and both
+guide files). It was stopped in its route stage to give r29 the cores, so
+the route, the ECO rounds, the GDS and the views have not been compared.
