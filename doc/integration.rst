@@ -7,7 +7,7 @@ holds the search block. These notes are for the chip top. They say what the bloc
 what it needs from its surroundings. The ports and their behaviour are specified in the interface
 (Grenadine-FTR interface, section Ports), and the floorplan and clocking in the specification
 (Grenadine-FTR block plan, sections Floorplan and Clocks and modes). The layout of record is run
-r28, signed off in run r28s, and the views below were built from it.
+r29, signed off in run r29s, and the views below were built from it.
 
 Hand-off views
 --------------
@@ -150,11 +150,12 @@ clocks come from a session of the view-timing script with the lane clocks added)
      - 0.186 to 0.257
      - 0.567, 0.236
 
-On r28's final database with sign-off's parasitics the project's own tree script reads
-``core_clk`` at 1.865 to 2.541 ns (skew 0.676 ns against the specification's 0.8 ns), ``hclk`` at
-0.589 to 0.611 ns and the lane clocks at 0.562 to 0.858 ns (slow corner, run r28s). Each memory
+On r29's final database with sign-off's parasitics the project's own tree script reads
+``core_clk`` at 1.910 to 2.630 ns (skew 0.720 ns against the specification's 0.8 ns), ``hclk`` at
+0.487 to 0.622 ns and the lane clocks at 0.573 to 0.806 ns (slow corner, run r29s). Each memory
 clock pin is placed ahead of the latest register by its own read slack less 0.15 ns (Grenadine-FTR
-block plan, section Clock trees).
+block plan, section Clock trees). The model columns and the mean arrivals in the table above are
+r28's and were not measured again on r29's views.
 
 The three kinds of clock are asynchronous to each other in ``func``. Each lane clock is forwarded
 with its lane's data and must reach its pin matched to that data. ``core_clk`` comes from the board
@@ -241,7 +242,7 @@ Scan
 Full scan is stitched by location into eight chains, ``scan_in[k]`` to ``scan_out[k]``. Every chain
 starts on ``core_clk`` flops, so each scan input is timed against ``core_clk`` in both modes.
 
-.. list-table:: Scan chains in r28
+.. list-table:: Scan chains in r29
    :header-rows: 1
 
    * - Chains
@@ -249,22 +250,36 @@ starts on ``core_clk`` flops, so each scan input is timed against ``core_clk`` i
      - Lockup latches
      - Shift cycles from ``scan_in`` to ``scan_out``
    * - 0
-     - 892
+     - 906
      - 1
-     - 892
+     - 906
    * - 1 to 4
-     - 892 each
+     - 906 each
      - 2 each
-     - 891
+     - 905
    * - 5 to 7
-     - 891 each
+     - 905 each
      - none
-     - 891
+     - 905
 
 A lockup latch (``sg13g2_dllrq_1``) sits at each change of clock or clock edge inside a chain, and
 no chain ends on a synchroniser's first stage. In ``shift``, ``scan_en`` and ``test_mode`` are held
 at 1 and all six clocks run from one 25 MHz source, so one load takes 36 us. ``scan_en`` forces
 every clock gate on. In ``func`` both must be held at 0.
+
+Spare cells
+-----------
+
+The block holds 81 spare-cell groups for metal-only fixes, spread over the standard-cell area of
+the L with 164.6 to 171.6 um between neighbouring groups (169.2 um on average), clear of the notch,
+the memory halos, the channels and their mouths. Each group has two ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_4`` and one
+``sg13g2_dfrbp_1``, with three ``sg13g2_tielo`` holding every input low. That is 972 cells and
+12,198 um2, 1.05% of the standard-cell area. The gates and ties are dont_touch in the database; a
+fix must clear it on the spare and on its tie net before rewiring them. The spare flops are not
+scan flops and belong to no chain, and their clock pins are tied low, so the top's timing sees
+81 unclocked registers. ``make spare-cells`` lists each spare with its place (r29's final
+database).
 
 Power
 -----
@@ -275,9 +290,9 @@ The supply pins are the block's TopMetal1 straps, 2.2 um wide, 34 for ``VDD`` (x
 with a macro grid that only connects (``add_pdn_connect``).
 
 The static IR-drop limit of 3% per rail is shared between the chip and the block, because their
-drops add. In r28's sign-off run (r28s), with the block fed at its TopMetal1 pins and 41.5 mW
-from the workload, the block used 0.086% on ``VSS`` and 0.088% on ``VDD``. The chip has the rest,
-2.914% and 2.912%, for its own grid, bumps and pads.
+drops add. In r29's sign-off run (r29s), with the block fed at its TopMetal1 pins and 42.3 mW
+from the workload, the block used 0.085% on ``VSS`` and 0.100% on ``VDD``. The chip has the rest,
+2.915% and 2.900%, for its own grid, bumps and pads.
 
 Metal fill and density
 ----------------------

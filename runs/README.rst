@@ -408,6 +408,86 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.28
      - `r28b_clean_rebuild.rst`_
+   * - r29a
+     - working tree of 54f6a94 (register stage only), trial
+     - global route; tree top 2.876 ns before balancing, 3.056 ns after
+     - 0.00 (global route)
+     - 0
+     - -0.01 (global route)
+     - 0
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29b
+     - r29a with a multiplier fence, trial
+     - tree stage, stopped (top 3.007 ns, 3.215 ns after two rounds)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29c
+     - 4775570, trial
+     - global route, stopped (tree top 3.045 ns at a split comb read branch)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29d
+     - 7a9c114, trial
+     - tree stage, stopped (top 3.217 ns at a capture memory's pin gate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29
+     - 7c9ad77 (empty build folder, one go)
+     - GDS and views; +0.175 ns on the extracted route before the ECO; tree 0.702 ns at the tree stage
+     - 0.00 (route, before ECO; worst register +0.175)
+     - 0
+     - -0.05 (route, before ECO)
+     - 0
+     - 0 (router)
+     - 1.27
+     - `r29_register_stage.rst`_
+   * - r29e
+     - r29's chains stage with a read margin of 0.05 ns, trial
+     - global route; tree 0.593 ns at the tree stage
+     - 0.00 (global route)
+     - 0
+     - +0.01 (global route)
+     - 0
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29x
+     - 7c9ad77 (second clean clone, empty build folder)
+     - shift hold at global route, stopped in route; equal to r29 byte for byte to that stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
+   * - r29s
+     - a9b3e9e (make signoff with ``--record`` from the project folder, r29's stages reused by content hash)
+     - ``signoff``: SIGNOFF PASS, lock and locked testbench applied; every project check passes, core_clk skew 0.720 ns
+     - +0.169
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.27
+     - `r29_register_stage.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -436,3 +516,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r28_memory_straps.rst: r28_memory_straps.rst
 .. _r28r_release.rst: r28r_release.rst
 .. _r28b_clean_rebuild.rst: r28b_clean_rebuild.rst
+.. _r29_register_stage.rst: r29_register_stage.rst

@@ -185,3 +185,93 @@ r29. Its files equal r29's byte for byte from synthesis to the shift hold
 stage at global route (synthesis netlist, every stage database and both
 guide files). It was stopped in its route stage to give r29 the cores, so
 the route, the ECO rounds, the GDS and the views have not been compared.
+
+Sign-off (r29s)
+---------------
+
+r29s is ``make signoff SIGNOFF_FLAGS=--record`` in the project folder at
+a9b3e9e, which commits r29's views. It reused every flow and view stage by
+content hash and exited 0 after 5,987 s. The sign-off run took 5,096 s on 8 jobs (DRC most of it,
+beside the project's view checks)::
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 5096 s
+   SIGNOFF PASS grenadine_ftr: 30 passed; not applicable: frozen, levels, faults, record
+
+``runs/signoff.csv`` is its record. Worst slack by mode and corner, from the
+run's timing tables (ns; hold includes the 50 ps uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, registers
+     - Hold
+   * - ``func`` slow
+     - +0.169 (``u_mem_access.cap_rdata[502]``, a capture memory read)
+     - +0.121
+   * - ``func`` typical
+     - +1.675
+     - +0.092
+   * - ``func`` fast
+     - +1.801
+     - +0.054 (``u_mem_access.cap_rdata[292]``, scan input)
+   * - ``shift`` slow
+     - +0.687
+     - +0.121
+   * - ``shift`` fast
+     - +2.678
+     - +0.054
+
+The recorded setup figure, 0, is the lockup latches' borrowed time. Power
+is 42.33 mW on the workload and IR drop 0.100% on ``VDD`` and 0.085% on
+``VSS``. Cells are 78,471 with buffers and ties aside (83,858 at synthesis,
+7,245 registers), cell area 1.2669 mm2, wire 4.881 m. Coverage is 98.65% of
+lines and 97.95% of branches, and 28 of 30 and 17 of 20 mutants are caught.
+The survivors are ``comb_update.sv:251`` (a capture read enable held at 1)
+and ``sync_2ff.sv:13`` (a synchroniser stage never reset), and in control
+``occasion_seq.sv:336``, ``occasion_seq.sv:380`` and ``capture_ctrl.sv:65``.
+None lies in the new logic.
+
+The project's checks ran on the same final database with sign-off's SPEF
+(``make own-checks`` into a folder of its own while sign-off's DRC ran, and
+again within ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r28s
+     - r29s
+   * - Four-state, scan shift
+     - pass
+     - pass
+   * - core_clk insertion, skew (ns)
+     - 1.865 to 2.541, 0.676
+     - 1.910 to 2.630, 0.720
+   * - hclk insertion, skew (ns)
+     - 0.611, 0.023
+     - 0.622, 0.135
+   * - Lane clocks, worst insertion and skew (ns)
+     - 0.858, 0.265
+     - 0.806, 0.225
+   * - Gray buses, worst and spread (ns)
+     - 0.539, 0.085
+     - 0.536, 0.107
+   * - GDS, bench figures
+     - pass
+     - pass
+   * - Spare cells
+     - none
+     - 972 kept, 81 groups 164.6 to 171.6 um apart
+
+``make check-views`` passed in every part and ``make view-timing`` ran at
+both corners; their residuals were not tabulated for this record.
+
+Not done in this run
+--------------------
+
+- The release run, ``signoff run --release``.
+- The comparison of the second build past the shift hold stage.

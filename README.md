@@ -7,46 +7,45 @@ from a 256-point IFFT per lane, and reports a leading-edge timing offset and a f
 to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG13G2 with a
 117.5 MHz core clock and ten SRAM macros in an L-shaped outline.
 
-![Routed layout of run r28](runs/layout.png)
+![Routed layout of run r29](runs/layout.png)
 
-Release 1.0 is r28, signed off. `signoff` gives **SIGNOFF PASS** on it in a whole `make signoff`
-run from the project folder with the locked limits compared (r28s, commit 1832333, recorded in
-[runs/signoff.csv](runs/signoff.csv)), and again in the release run with the release bars and the
-record compared (r28r, commit edfa94c). Setup and hold are met at every corner in both modes
-(worst register setup +0.027 ns at the slow corner, hold +0.049 ns at the fast corner), no pin is
-over a limit, and routing, LVS, DRC, antennas, grid, power, IR drop, gatesim, equivalence, RTL
-match, structure and crossings pass. The project's own checks pass on the same layout: the
-four-state check, the scan shift simulation, every clock tree within its insertion and skew
-targets (core_clk 0.676 ns of skew against 0.8 ns), the Gray buses, the GDS check and the bench
-figures. Every requirement target is met. Figures below name the run in
-[runs/](runs/README.rst) and the commit that gave them.
+The layout of record is r29, the candidate for release 1.1. `make signoff` gives **SIGNOFF PASS**
+on it from the project folder with the locked limits and the locked testbench compared (r29s,
+commit a9b3e9e, recorded in [runs/signoff.csv](runs/signoff.csv)). Setup is met before the ECO
+rounds (worst register +0.175 ns on the extracted route at the slow corner) and at sign-off
+(+0.169 ns), and hold at every corner (+0.054 ns at fast). The project's own checks pass on the
+same layout: the four-state check, the scan shift simulation, every clock tree within its
+insertion and skew targets (core_clk 0.720 ns of skew against 0.8 ns), the Gray buses, the
+GDS check, the spare cells and the bench figures. Every requirement target is met. Release 1.0
+(r28) stays buildable from its commit, edfa94c, and its section below is kept. Figures name the
+run in [runs/](runs/README.rst) and the commit that gave them.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,502 (worst of the workload run) | r28s (bench), 1832333 |
-| Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | r28s (bench `test=skew`), 1832333 |
-| Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.891 cycles | r28s (bench `test=skew`), 1832333 |
-| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes, worst register +0.027 ns (func slow) | r28s, 1832333 |
-| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.049 ns (fast) | r28s, 1832333 |
-| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.858 ns and 0.265 ns worst lane (final database, own script with sign-off's SPEF) | r28s, 1832333 |
-| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.541 ns and 0.676 ns (final database, own script with sign-off's SPEF) | r28s, 1832333 |
-| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.611 ns and 0.023 ns (final database, own script with sign-off's SPEF) | r28s, 1832333 |
-| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.539 ns worst, 0.085 ns spread (12 buses, final layout, sign-off's SPEF) | r28s (own script), 1832333 |
-| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass | r28s, 1832333 |
-| Slew, capacitance and fanout | Liberty's limits | met, every port buffered | r28s, 1832333 |
+| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,503 (worst of the workload run) | r29s (bench), a9b3e9e |
+| Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | r29s (bench `test=skew`), a9b3e9e |
+| Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.891 cycles | r29s (bench `test=skew`), a9b3e9e |
+| core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes, worst register +0.169 ns (func slow) | r29s, a9b3e9e |
+| Hold, slow and fast corners, 50 ps | no negative slack | met at every corner in both modes, worst +0.054 ns (fast) | r29s, a9b3e9e |
+| Lane clocks insertion and skew | 1.5 ns and 0.5 ns | 0.806 ns and 0.225 ns worst lane (final database, own script with sign-off's SPEF) | r29s, a9b3e9e |
+| core_clk insertion and skew | 3.0 ns and 0.8 ns | 2.630 ns and 0.720 ns (final database, own script with sign-off's SPEF) | r29s, a9b3e9e |
+| hclk insertion and skew | 2.7 ns and 0.8 ns | 0.622 ns and 0.135 ns (final database, own script with sign-off's SPEF) | r29s, a9b3e9e |
+| Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.536 ns worst, 0.107 ns spread (12 buses, final layout, sign-off's SPEF) | r29s (own script), a9b3e9e |
+| AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass | r29s, a9b3e9e |
+| Slew, capacitance and fanout | Liberty's limits | met, every port buffered | r29s, a9b3e9e |
 | Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 (floorplan check), 14983ab |
-| Static IR drop per rail | 3% | 0.088% worst rail (1.06 mV), at 41.5 mW from the workload | r28s, 1832333 |
-| Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r28s, 1832333 |
-| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 79,796 (85,456 at synthesis, 7,133 flops) | r28s, 1832333 |
-| Coverage, lines and branches | 90% | 98.6% and 97.9% | r28s, 1832333 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r28s, 1832333 |
+| Static IR drop per rail | 3% | 0.100% worst rail (1.20 mV, VDD), at 42.3 mW from the workload | r29s, a9b3e9e |
+| Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r29s, a9b3e9e |
+| Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 78,471 (83,858 at synthesis, 7,245 registers) | r29s, a9b3e9e |
+| Coverage, lines and branches | 90% | 98.6% and 97.9% | r29s, a9b3e9e |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 and 17 | r29s, a9b3e9e |
 | Bench CPU time, eleven runs together | 40 s | 27.3 s | r15, 6e3212f |
-| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r28s, 1832333 |
-| Antennas | none | none | r28s, 1832333 |
-| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r28s, 1832333 |
-| LVS | clean | matched | r28s, 1832333 |
+| Routing | no overflow, no violation, no short | 0 overflow, router clean, no open or short | r29s, a9b3e9e |
+| Antennas | none | none | r29s, a9b3e9e |
+| DRC | clean, no waiver | clean (kit deck without the density rules, see below) | r29s, a9b3e9e |
+| LVS | clean | matched | r29s, a9b3e9e |
 
 The requirements' first estimate of about 31,000 cells came before the RTL. The first synthesis
 gave 85,456 cells, 79,796 of them without buffers and ties, and 7,133 flops, and the planned size
@@ -59,7 +58,7 @@ no metal fill, because metal density and fill belong to the chip top, which fill
 together with its neighbours. A density check on the block alone would judge a layout that the
 top still changes.
 
-`make views` has built the hand-off views of r28. They read back clean (`make check-views`), and the
+`make views` has built the hand-off views of r29. They read back clean (`make check-views`), and the
 released abstract and Liberty models are committed in `views/`; r25 showed that two builds of the
 views give the same bytes. The models carry no on-chip variation, so the chip's sign-off times the
 block flat from its netlist and SPEF. The integration notes give the pin order, the clock insertion
@@ -67,47 +66,52 @@ and the port budgets for the top.
 
 ## Closed and open
 
-Closed: every requirement target above, in r28s and r28r. The RTL, model and bench are complete at
-full size and pass `signoff`'s bench, coverage and mutant checks. The layout goes through make from
-synthesis to GDS: eight scan chains starting on `core_clk`, balanced clock trees, repair and a
-`shift` hold stage on the global routes, detailed route with antenna rounds, and two ECO rounds on
-extracted parasitics that buffer slow and long nets at their drivers and repair timing. The hand-off
-views of r28 are built by `make views`, read back and released in `views/`.
+Closed: every requirement target above, in r29s. The RTL, model and bench are complete at full
+size and pass `signoff`'s bench, coverage and mutant checks with the locked testbench. The layout
+goes through make from synthesis to GDS: eight scan chains starting on `core_clk`, balanced clock
+trees, repair and a `shift` hold stage on the global routes, detailed route with antenna rounds,
+and two ECO rounds on extracted parasitics. r29 was built from an empty folder in one go (9,174 s
+of flow stages), its views were committed, and `make signoff` at that commit reused its stages by
+content hash.
 
-The skew was set by the memory clocks. Up to r24 the capture memories were clocked up to 0.74 ns
-ahead of the latest register, while their reads, which end in registers clocked early, had only
-0.03 to 0.71 ns of slack, and r24 read 0.872 ns. Since aac3ede the tree delays each memory clock
-by its own read slack less 0.15 ns and balances the read registers to the top of a 0.45 ns
-window (r26). Detailed routing of that layout then stalled at the capture memories' pin edges,
-where the memory grid's first Metal5 strap stood only 4 um inside the edge (r26, r27). Since
-a673445 that strap stands 15 um inside the pin edge, and r28 routed to zero markers in six
-passes. Its skew was 0.550 ns at the tree stage and 0.676 ns on the final database.
+Release 1.1 closes the comb update's setup class before the ECO rounds. On r28 the route read
+1.5 ns worse than global route, because the estimate took Metal5 at 0.086 fF/um where extraction
+gives 0.193 fF/um (Grenadine-FTR design review, row R31), and the multiplier's pre-adders and
+products shared one cycle (row R25). r29 registers the pre-adders and corrects the estimate. Its
+worst 100 endpoints agree with the extracted route within 0.2 ns (mean -0.024 ns), the extracted
+route meets setup before the ECO with +0.175 ns on the worst register, and the ECO rounds repair
+only hold, slew and capacitance (64 hold buffers, 14 driver buffers). Sign-off's worst register
+path is +0.169 ns (1.0: +0.027 ns). 81 spare-cell groups are kept to the final database.
 
 Open, none of them a requirement target:
 
-- No run has yet gone from an empty build folder to SIGNOFF PASS in one go. r28 was built from an
-  empty folder but restarted once from its shift hold stage after that stage's script changed,
-  and r28s and r28r reused its stages by their content hashes. A clean clone of 1832333 with an
-  empty build folder (U) repeated r28's files byte for byte from synthesis to the routed
-  database (route stage, 5,006 s beside other runs); it was in the ECO rounds when this was
-  written, so the ECO, GDS and view stages of a clean build have not been compared.
-- The comb update's multiplier leads setup before the ECO rounds (-0.09 ns at global route, and
-  -1.65 ns on the extracted route, where one operand multiplexer gate drives 0.27 and 0.25 pF
-  nets from single-drive cells). The ECO's driver buffers close it, and sign-off's worst register
-  path is a memory read at +0.027 ns. The aim of 0.05 ns before the ECO is not met; a register
-  stage in the multiplier is the fix (Grenadine-FTR design review, row R25).
-- A whole `make signoff` took about 4.9 hours on r28 and r28s (10,539 s of flow stages, 877 s of
-  reports and views, 4,920 s of sign-off, 19 minutes of own checks), against about four hours
-  aimed at. The same sign-off run took 2,464 s in r28r, so a run alone is nearer 4.2 hours.
-  Detailed routing with its three antenna rounds is 4,170 s of it.
-- Two mutants of all and three of control survive in `signoff`'s mutant check, over its bars
-  (28 of 30 and 17 of 20 caught); they are listed in the run's report.
+- The release run (`signoff run --release`) has not been run on r29, so release 1.1 is not yet
+  released.
+- The second build from an empty folder (r29x) equals r29 byte for byte from synthesis to the
+  shift hold stage at global route, and was stopped in its route stage. The route, the ECO rounds,
+  the GDS and the views of two builds have not been compared.
+- The core tree read 0.720 ns of skew on the final database (0.702 ns at the tree stage),
+  within the 0.8 ns target but over the 0.66 ns to which we hold the tree stage. The east capture
+  memories' reads set its bottom: with the corrected estimate they have 0.23 to 0.27 ns at the
+  tree stage and take no lead at a read margin of 0.15 ns. A margin of 0.05 ns gave 0.593 ns at
+  the tree stage (trial r29e) and was not built further (row R38).
+- The multiplier is not fenced beside the comb memories' read ports. A fence there raised the
+  tree's latest register before balancing from 2.88 to 3.01 ns (r29b). Its output registers, 23
+  cells, stand in the comb channel beside the rotation that they feed (row R32).
+- The integration notes carry r29's scan chains, spare cells and IR-drop share, while their clock
+  insertion, mean arrival and model residual figures are still those of r28 and were not
+  measured again on r29's views.
+- The mutant survivors in `signoff`'s check are within its bars (28 of 30 and
+  17 of 20 caught) and listed in the run's report. None lies in the new logic.
 
 ## RTL freeze
 
 The RTL is frozen as of commit ca018ef. After freeze, an RTL change needs a reason from a report,
-a review or a failing test. The outline follows from the areas measured after the scan swap in
-run r11:
+a review or a failing test. One change has been made since: the register stage after the comb
+update's pre-adders (54f6a94), for the setup class of row R25 of the Grenadine-FTR design review.
+It adds one cycle to the comb passes of each lane and keeps the comb loop at four cycles.
+
+The outline follows from the areas measured after the scan swap in run r11:
 
 | Item | Area |
 |---|---|
@@ -125,6 +129,26 @@ The project needs the installed `signoff` command (its sign-off), Yosys with `re
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP
 SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLOW_HOME`. Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Release 1.1
+
+Release 1.1 is to be r29 at commit a9b3e9e. `make signoff` has passed on it (r29s); the release
+run with the release bars, `signoff run --release`, has not been run yet. Changes from 1.0, each
+for the reason given:
+
+| Change | Reason | Figure, run |
+|---|---|---|
+| Register stage after the comb multiplier's pre-adders; the update's comb read one cycle later, the loop still four cycles | the comb update's multiplier class led setup at -1.65 ns on r28's extracted route | comb update's worst path +0.483 ns before the ECO, r29 |
+| Global-route timing takes Metal5 at 0.193 fF/um and each corner's extraction factor | the kit's 0.086 fF/um put 744 nets at under half their extracted capacitance | worst 100 within 0.2 ns of the route, mean -0.024 ns, r29 |
+| Balancing chains never pass the latest register; read registers behind their memory move to its pins | the tree's top rose with each round and a split comb read branch set it at 3.05 ns | tree stage 2.204 to 2.708 ns, r29 |
+| 81 spare-cell groups after global placement | a metal-only fix had nothing to use | 972 spares kept to the final database, r29s |
+| Comb update unit test of 1 to 5 tones and two assertions on the loop at the macro ports | the locked cases meet no forwarding distance of 4 or 5 | 38 runs, six mutants rejected |
+
+Setup before the ECO rounds +0.175 ns (aim +0.05 ns) and at sign-off +0.169 ns (aim
++0.10 ns), hold +0.054 ns at the fast corner, IR drop 0.100% at 42.3 mW (r29s). The views
+were rebuilt from r29 (`make views`), read back clean (`make check-views`), timed against the flat
+block (`make view-timing`) and committed in `views/`; the abstract and the pin order are unchanged
+from 1.0.
 
 ## Release 1.0
 
@@ -145,7 +169,8 @@ netlists, SPEF, SDC); the Grenadine-FTR integration notes give the top what it n
 | `make check-views` | reads every view back as the chip top does (abstract, GDS labels, models, netlists, SPEF) and checks the pin order in the integration notes |
 | `make view-timing` | times each `func` model in a wrapper top against the flat block with sign-off's SPEF, port by port at slow and fast |
 | `make pin-order` | writes the pin order by edge from the released abstract into `doc/pin_order.rst` |
-| `make signoff` | `make flow`, `make views`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, bench figures); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv, `OWN_CORES` sets the cores of the run (8) |
+| `make spare-cells` | lists every spare cell of the final database by name, kind and place, and fails if one is missing, untied, unplaced or has the wrong dont_touch |
+| `make signoff` | `make flow`, `make views`, the whole `signoff` run and the project's own checks (four-state check, scan shift, clock trees, Gray buses, GDS, spare cells, bench figures); `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv, `OWN_CORES` sets the cores of the run (8) |
 | `make model` | the model's own checks and the case generator's comparison with `tests/cases/` |
 | `make bench` | `signoff run --only lock,design,bench` |
 
