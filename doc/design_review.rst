@@ -371,8 +371,10 @@ plusarg, and the cases they play are in ``tests/cases/``.
        estimate the east capture memories' reads read 0.23 and 0.27 ns at the tree stage, took
        no lead at the 0.15 ns read margin, and set the bottom of the tree at 2.007 ns, for
        0.702 ns of skew (run r29). A margin of 0.05 ns delayed them by one buffer and gave
-       0.593 ns, with the worst read at 0.111 ns (run r29e).
-     - Tree stage logs of runs r29 and r29e, sign-off's worst read in run r29s.
+       0.593 ns, with the worst read at 0.111 ns (run r29e), and a margin of 0.10 ns gave
+       0.602 ns with the same worst read (run r29f). The 0.15 ns margin is kept, since either
+       trial would end near +0.05 ns against the +0.10 ns setup aim.
+     - Tree stage logs of runs r29, r29e and r29f, sign-off's worst read in run r29s.
    * - R39
      - Routing added 0.126 ns of core_clk skew on r28 (0.550 ns at the tree stage, 0.676 ns
        final) and 0.14 ns on r24, out of the 0.15 ns left for it.
@@ -382,3 +384,13 @@ plusarg, and the cases they play are in ``tests/cases/``.
        against 0.702 ns at the tree stage, 0.017 ns added.
      - Project tree script on r29's routed database with the route's extraction, and on the
        final database with sign-off's parasitics (run r29s).
+   * - R40
+     - The clock table of release 1.0's integration notes gave the models' falling-edge values
+       only, so ``core_clk`` read 1.772 to 2.289 ns at slow where both edges of the same views
+       span 1.720 to 2.364 ns. A top that balanced its tree on that table would have planned
+       0.075 ns short of the latest rising-edge insertion.
+     - low
+     - The model columns now span both edges, from the least ``min_clock_tree_path`` value to the
+       greatest ``max_clock_tree_path`` value of each pin (Grenadine-FTR integration notes,
+       section Clocks), and are taken from r29's views.
+     - The committed views of r29, read back by ``make check-views`` (run r29s).

@@ -53,16 +53,16 @@ abstract, the GDS labels and the database, on a pin without timing arcs, and on 
 without parasitics.
 
 The models are estimates for planning. They carry no on-chip variation, so they read the
-``core_clk`` inputs up to 0.35 ns better and the outputs up to 0.14 ns worse than the flat block at
-the slow corner (0.13 and 0.05 ns at fast), once the mean arrival is allowed for (r28's views
-against r28s, ``make view-timing``). They also take an ideal edge at each clock pin, which moves the
-``hclk`` port figures by 30 to 130 ps (0.23 ns for ``hresetn``'s setup) and the lane port figures by
-up to 80 ps against the flat block, in either direction. The chip's sign-off must time the block
+``core_clk`` inputs up to 0.36 ns better and the outputs up to 0.14 ns worse than the flat block at
+the slow corner (0.13 and 0.06 ns at fast), once the mean arrival is allowed for (r29's views
+against r29s, ``make view-timing``). They also take an ideal edge at each clock pin, which moves the
+``hclk`` port figures by 40 to 140 ps at slow (0.26 ns for ``hresetn``'s setup) and the lane port
+figures by up to 80 ps against the flat block, in either direction. The chip's sign-off must time the block
 flat from the netlist and the SPEF files (``read_spef -path`` with the instance name). A top that
 plans with the models keeps 0.4 ns of margin at the ``core_clk`` and ``hclk`` ports at slow and 0.16
 ns at fast. The models list ``VDD`` and ``VSS`` as plain inputs without arcs. The reset bound on
-``core_rst_n`` is not carried by the models, and is met inside the block with 1.71 ns to spare
-(r28s, slow corner).
+``core_rst_n`` is not carried by the models, and is met inside the block with 1.82 ns to spare
+(r29s, slow corner).
 
 Outline and what the top leaves alone
 -------------------------------------
@@ -108,8 +108,10 @@ Each clock enters at one pin, and the block's trees are built and balanced insid
 each clock to its pin and allows for the insertion below when it balances its own trees against the
 block. The models give the insertion from the pin with an ideal edge and without derates. Sign-off's
 mean arrival at the registers counts from the clock's source with the input driver and the 5%
-derates, and is the figure that the port budgets count from (r28s; the mean arrivals of the lane
-clocks come from a session of the view-timing script with the lane clocks added).
+derates, and is the figure that the port budgets count from (r29s; the mean arrivals of the lane
+clocks come from a session of the view-timing script with the lane clocks added). The model
+columns span both clock edges, from the least ``min_clock_tree_path`` value to the greatest
+``max_clock_tree_path`` value of each pin, rise and fall alike.
 
 .. list-table:: Clock insertion (ns)
    :header-rows: 1
@@ -120,42 +122,42 @@ clocks come from a session of the view-timing script with the lane clocks added)
      - Models, fast
      - Mean arrival at the registers, slow and fast
    * - ``core_clk``
-     - 1.772 to 2.289
-     - 1.128 to 1.480
-     - 0.755 to 1.013
-     - 2.124, 0.894
+     - 1.764 to 2.450
+     - 1.106 to 1.557
+     - 0.744 to 1.053
+     - 2.204, 0.925
    * - ``hclk``
-     - 0.426 to 0.447
-     - 0.275 to 0.295
-     - 0.187 to 0.207
-     - 0.573, 0.237
+     - 0.307 to 0.442
+     - 0.202 to 0.292
+     - 0.141 to 0.204
+     - 0.586, 0.242
    * - ``rx_clk0``
-     - 0.419 to 0.584
-     - 0.272 to 0.368
-     - 0.186 to 0.246
-     - 0.551, 0.230
+     - 0.423 to 0.653
+     - 0.272 to 0.413
+     - 0.187 to 0.274
+     - 0.563, 0.233
    * - ``rx_clk1``
-     - 0.428 to 0.606
-     - 0.278 to 0.392
-     - 0.190 to 0.268
-     - 0.573, 0.238
+     - 0.422 to 0.653
+     - 0.272 to 0.410
+     - 0.187 to 0.278
+     - 0.570, 0.236
    * - ``rx_clk2``
-     - 0.432 to 0.636
-     - 0.280 to 0.398
-     - 0.191 to 0.266
-     - 0.588, 0.241
+     - 0.423 to 0.611
+     - 0.269 to 0.385
+     - 0.181 to 0.255
+     - 0.563, 0.240
    * - ``rx_clk3``
-     - 0.425 to 0.589
-     - 0.275 to 0.378
-     - 0.186 to 0.257
-     - 0.567, 0.236
+     - 0.421 to 0.619
+     - 0.266 to 0.394
+     - 0.180 to 0.263
+     - 0.576, 0.242
 
 On r29's final database with sign-off's parasitics the project's own tree script reads
 ``core_clk`` at 1.910 to 2.630 ns (skew 0.720 ns against the specification's 0.8 ns), ``hclk`` at
 0.487 to 0.622 ns and the lane clocks at 0.573 to 0.806 ns (slow corner, run r29s). Each memory
 clock pin is placed ahead of the latest register by its own read slack less 0.15 ns (Grenadine-FTR
 block plan, section Clock trees). The model columns and the mean arrivals in the table above are
-r28's and were not measured again on r29's views.
+r29's.
 
 The three kinds of clock are asynchronous to each other in ``func``. Each lane clock is forwarded
 with its lane's data and must reach its pin matched to that data. ``core_clk`` comes from the board
@@ -213,9 +215,9 @@ the mean arrival of its own clock (the lanes' ``rx_clkL``, the AHB ports' ``hclk
 
 A budget counted from the mean arrival means that the neighbour's registers see the clock at the
 same time as the block's. The search block shares ``core_clk``, so the top's tree must reach the
-search block's port registers with the block's mean insertion (2.124 ns at slow, 0.894 ns at fast,
-r28s) within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.16
-to 1.24 ns short of hold at slow on r28's models. The AHB budgets are large because the bus
+search block's port registers with the block's mean insertion (2.204 ns at slow, 0.925 ns at fast,
+r29s) within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.04
+(``ssb_valid``) to 1.64 ns (``ssb_cell_id``) short of hold at slow on r29's models. The AHB budgets are large because the bus
 controller is far away.
 
 Resets

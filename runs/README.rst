@@ -468,6 +468,16 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - n/a
      - `r29_register_stage.rst`_
+   * - r29f
+     - r29's chains stage with a read margin of 0.10 ns, trial
+     - global route; tree 0.602 ns at the tree stage
+     - 0.00 (global route)
+     - 0
+     - +0.02 (global route)
+     - 0
+     - n/a
+     - n/a
+     - `r29_register_stage.rst`_
    * - r29x
      - 7c9ad77 (second clean clone, empty build folder)
      - shift hold at global route, stopped in route; equal to r29 byte for byte to that stage
@@ -488,6 +498,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.27
      - `r29_register_stage.rst`_
+   * - r29r
+     - e2deb3a (``signoff --release`` on r29's build from the project folder)
+     - release 1.1: SIGNOFF PASS, release bars and the record compared
+     - +0.169
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.27
+     - `r29r_release.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -517,3 +537,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r28r_release.rst: r28r_release.rst
 .. _r28b_clean_rebuild.rst: r28b_clean_rebuild.rst
 .. _r29_register_stage.rst: r29_register_stage.rst
+.. _r29r_release.rst: r29r_release.rst

@@ -92,6 +92,19 @@ ended at +0.027 ns at sign-off. A trial from r29's chains stage with a read
 margin of 0.05 ns (r29e) delayed those memories by one buffer and read
 0.593 ns of skew, with the worst read at 0.111 ns at the tree stage.
 
+A second trial from the same stage with a read margin of 0.10 ns (r29f, run
+beside the release run r29r) read 0.602 ns, and met setup and hold at global
+route after repair (0.00 ns on the lockup latches, TNS 0, hold +0.02 ns)::
+
+   FLOW tree after balancing: core_clk registers 2.204 to 2.708 ns, memories 2.106 to 2.465 ns, skew 0.602 ns
+
+Its worst read is again 0.111 ns at the tree stage, on the upper east
+capture memory (``g_cap[3].g_sym[1]``). On r29 the worst capture read lost
+0.06 ns between the tree stage (0.229 ns) and sign-off (+0.169 ns), so a
+build at either margin would be expected near +0.05 ns at sign-off: above
+1.0's +0.027 ns but under the +0.10 ns aim. The tree aim and the setup aim
+meet at these reads, and r29 keeps the setup aim. Neither trial was routed.
+
 On the routed database with the route's extraction, the project's tree
 script read core_clk at 1.912 to 2.631 ns, skew 0.719 ns, so routing added
 0.017 ns (r28: 0.126 ns).

@@ -9,9 +9,10 @@ to the search block next to it. It is one flat block, `grenadine_ftr`, on IHP SG
 
 ![Routed layout of run r29](runs/layout.png)
 
-The layout of record is r29, the candidate for release 1.1. `make signoff` gives **SIGNOFF PASS**
-on it from the project folder with the locked limits and the locked testbench compared (r29s,
-commit a9b3e9e, recorded in [runs/signoff.csv](runs/signoff.csv)). Setup is met before the ECO
+The layout of record is r29, released as 1.1. `make signoff` gives **SIGNOFF PASS** on it from
+the project folder with the locked limits and the locked testbench compared (r29s, commit
+a9b3e9e, recorded in [runs/signoff.csv](runs/signoff.csv)), and so does the release run with the
+release bars (r29r, commit e2deb3a). Setup is met before the ECO
 rounds (worst register +0.175 ns on the extracted route at the slow corner) and at sign-off
 (+0.169 ns), and hold at every corner (+0.054 ns at fast). The project's own checks pass on the
 same layout: the four-state check, the scan shift simulation, every clock tree within its
@@ -81,26 +82,26 @@ products shared one cycle (row R25). r29 registers the pre-adders and corrects t
 worst 100 endpoints agree with the extracted route within 0.2 ns (mean -0.024 ns), the extracted
 route meets setup before the ECO with +0.175 ns on the worst register, and the ECO rounds repair
 only hold, slew and capacitance (64 hold buffers, 14 driver buffers). Sign-off's worst register
-path is +0.169 ns (1.0: +0.027 ns). 81 spare-cell groups are kept to the final database.
+path is +0.169 ns (1.0: +0.027 ns). 81 spare-cell groups are kept to the final database. The
+integration notes carry r29's figures throughout: scan chains, spare cells, IR-drop share, the
+models' clock insertion over both edges (row R40), mean arrivals, model residuals and the reset
+margin, from r29's views against r29s's layout and parasitics.
 
 Open, none of them a requirement target:
 
-- The release run (`signoff run --release`) has not been run on r29, so release 1.1 is not yet
-  released.
 - The second build from an empty folder (r29x) equals r29 byte for byte from synthesis to the
   shift hold stage at global route, and was stopped in its route stage. The route, the ECO rounds,
   the GDS and the views of two builds have not been compared.
 - The core tree read 0.720 ns of skew on the final database (0.702 ns at the tree stage),
   within the 0.8 ns target but over the 0.66 ns to which we hold the tree stage. The east capture
   memories' reads set its bottom: with the corrected estimate they have 0.23 to 0.27 ns at the
-  tree stage and take no lead at a read margin of 0.15 ns. A margin of 0.05 ns gave 0.593 ns at
-  the tree stage (trial r29e) and was not built further (row R38).
+  tree stage and take no lead at a read margin of 0.15 ns. Margins of 0.05 and 0.10 ns gave
+  0.593 and 0.602 ns at the tree stage (trials r29e and r29f), both with the worst read at
+  0.111 ns there, which on r29's loss to sign-off (0.06 ns) would end near +0.05 ns against the
+  +0.10 ns setup aim. Neither was built further (row R38).
 - The multiplier is not fenced beside the comb memories' read ports. A fence there raised the
   tree's latest register before balancing from 2.88 to 3.01 ns (r29b). Its output registers, 23
   cells, stand in the comb channel beside the rotation that they feed (row R32).
-- The integration notes carry r29's scan chains, spare cells and IR-drop share, while their clock
-  insertion, mean arrival and model residual figures are still those of r28 and were not
-  measured again on r29's views.
 - The mutant survivors in `signoff`'s check are within its bars (28 of 30 and
   17 of 20 caught) and listed in the run's report. None lies in the new logic.
 
@@ -132,9 +133,10 @@ SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow's platform files under `$FLO
 
 ## Release 1.1
 
-Release 1.1 is to be r29 at commit a9b3e9e. `make signoff` has passed on it (r29s); the release
-run with the release bars, `signoff run --release`, has not been run yet. Changes from 1.0, each
-for the reason given:
+Release 1.1 is r29 at commit e2deb3a. `make signoff` passed on it with `--record` (r29s, at
+a9b3e9e), and the release run, `signoff run --release` with the release bars and that record,
+gave SIGNOFF PASS with 31 checks passed in 1,749 s (r29r). Changes from 1.0, each for the reason
+given:
 
 | Change | Reason | Figure, run |
 |---|---|---|
