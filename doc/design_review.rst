@@ -360,8 +360,10 @@ plusarg, and the cases they play are in ``tests/cases/``.
      - medium
      - The release layout is built once from an empty folder, its views are committed, and
        ``make signoff`` at that commit reuses its stages by content hash. A second build of the
-       same commit from an empty folder is compared with it file by file.
-     - Runs r29 and r29x.
+       same commit from an empty folder is compared with it file by file. r29x equals r29 in
+       every stage database, the GDS and every view, and only the SPEF date lines, the router's
+       run-time lines and the stage times differ in the reports.
+     - Runs r29 and r29x, and ``rebuilt`` in runs r29s and r29r.
    * - R38
      - A capture memory's read has no logic between the memory's output pins and its read
        register, so only the memory clock's lead and the register's place move it. More lead

@@ -479,8 +479,8 @@ estimate in tracks, area is standard cells in mm2.
      - n/a
      - `r29_register_stage.rst`_
    * - r29x
-     - 7c9ad77 (second clean clone, empty build folder)
-     - shift hold at global route, stopped in route; equal to r29 byte for byte to that stage
+     - 7c9ad77, resumed at e2deb3a (second clean clone, empty build folder)
+     - GDS and views; every stage database, the GDS and every view equal to r29's byte for byte
      - n/a
      - n/a
      - n/a

@@ -194,10 +194,65 @@ Second build
 ------------
 
 r29x is a clean clone of 7c9ad77 with an empty build folder, started beside
-r29. Its files equal r29's byte for byte from synthesis to the shift hold
-stage at global route (synthesis netlist, every stage database and both
-guide files). It was stopped in its route stage to give r29 the cores, so
-the route, the ECO rounds, the GDS and the views have not been compared.
+r29. It was stopped in its route stage to give r29 the cores. Its checkout
+was then moved to the release commit e2deb3a, whose flow inputs equal
+7c9ad77's, and ``make flow`` and ``make views`` resumed it: the stages up to
+the shift hold stage at global route matched by content hash and were kept,
+and route, the ECO rounds, GDS, reports and views were built, alone on the
+machine apart from the release run r29r for its first 1,750 s.
+
+Every file equals r29's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Result
+   * - ``synth.v``, the 15 stage databases from floorplan to ``final.odb``,
+       both guide files
+     - equal
+   * - ``final.gds``
+     - equal
+   * - views: abstract, raw abstract, five Liberty models, both netlists,
+       three SPEF files, both SDC files, GDS, outline
+     - equal, and the abstract and models equal the committed ones
+   * - reports: timing, cells, congestion, clock trees, scan chains, layout
+       picture
+     - equal
+   * - reports: the route's and the ECO's SPEF files
+     - differ only in the ``*DATE`` line
+   * - reports: the three global-route logs
+     - differ only in the router's run-time line
+   * - ``stage_times.txt``
+     - differs (wall times)
+
+The stage times of r29x against r29's (the first 12 stages of both ran side
+by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - r29x (s)
+     - r29 (s)
+   * - synthesis to shift hold at global route
+     - 2,724
+     - 2,692
+   * - route
+     - 3,251
+     - 4,433
+   * - ``func`` ECO
+     - 1,259
+     - 1,278
+   * - final (``shift`` ECO and fill)
+     - 763
+     - 750
+   * - flow stages in all
+     - 8,011
+     - 9,174
+   * - reports and views
+     - 784
+     - 956
 
 Sign-off (r29s)
 ---------------

@@ -85,13 +85,13 @@ only hold, slew and capacitance (64 hold buffers, 14 driver buffers). Sign-off's
 path is +0.169 ns (1.0: +0.027 ns). 81 spare-cell groups are kept to the final database. The
 integration notes carry r29's figures throughout: scan chains, spare cells, IR-drop share, the
 models' clock insertion over both edges (row R40), mean arrivals, model residuals and the reset
-margin, from r29's views against r29s's layout and parasitics.
+margin, from r29's views against r29s's layout and parasitics. A second build from an empty
+folder (r29x) gave every stage database, the GDS and every view byte for byte equal to r29's;
+it was stopped once in its route stage and resumed there by content hash at the release commit
+(r29's record, section Second build).
 
 Open, none of them a requirement target:
 
-- The second build from an empty folder (r29x) equals r29 byte for byte from synthesis to the
-  shift hold stage at global route, and was stopped in its route stage. The route, the ECO rounds,
-  the GDS and the views of two builds have not been compared.
 - The core tree read 0.720 ns of skew on the final database (0.702 ns at the tree stage),
   within the 0.8 ns target but over the 0.66 ns to which we hold the tree stage. The east capture
   memories' reads set its bottom: with the corrected estimate they have 0.23 to 0.27 ns at the
@@ -151,6 +151,12 @@ Setup before the ECO rounds +0.175 ns (aim +0.05 ns) and at sign-off +0.169 ns (
 were rebuilt from r29 (`make views`), read back clean (`make check-views`), timed against the flat
 block (`make view-timing`) and committed in `views/`; the abstract and the pin order are unchanged
 from 1.0.
+
+r29 was built from an empty folder in one go, with 9,174 s of flow stages and 956 s of reports
+and views, beside trials that shared the machine. The second build r29x gave the same files byte
+for byte, with 8,011 s of flow stages (route 3,251 s). `make signoff` then took 5,987 s on r29's
+stages (r29s, DRC 5,096 s with the kit's extra rules) and the release run 1,749 s (r29r). For
+comparison, 1.0's whole `make signoff` from an empty folder took 9,690 s alone (r28b).
 
 ## Release 1.0
 
