@@ -374,9 +374,11 @@ plusarg, and the cases they play are in ``tests/cases/``.
        no lead at the 0.15 ns read margin, and set the bottom of the tree at 2.007 ns, for
        0.702 ns of skew (run r29). A margin of 0.05 ns delayed them by one buffer and gave
        0.593 ns, with the worst read at 0.111 ns (run r29e), and a margin of 0.10 ns gave
-       0.602 ns with the same worst read (run r29f). The 0.15 ns margin is kept, since either
-       trial would end near +0.05 ns against the +0.10 ns setup aim.
-     - Tree stage logs of runs r29, r29e and r29f, sign-off's worst read in run r29s.
+       0.602 ns with the same worst read (run r29f). Routed, r29f ended at 0.680 ns of skew
+       and +0.051 ns of setup at sign-off's slack check, so the 0.15 ns margin is kept for the
+       +0.10 ns setup aim.
+     - Tree stage logs of runs r29, r29e and r29f, sign-off's worst read in runs r29s and
+       r29f.
    * - R39
      - Routing added 0.126 ns of core_clk skew on r28 (0.550 ns at the tree stage, 0.676 ns
        final) and 0.14 ns on r24, out of the 0.15 ns left for it.

@@ -470,13 +470,13 @@ estimate in tracks, area is standard cells in mm2.
      - `r29_register_stage.rst`_
    * - r29f
      - r29's chains stage with a read margin of 0.10 ns, trial
-     - global route; tree 0.602 ns at the tree stage
-     - 0.00 (global route)
+     - GDS; tree 0.602 ns at the tree stage, 0.680 ns final; worst register +0.004 ns before the ECO, +0.051 ns at sign-off's slack check
+     - 0.00 (sign-off slack; worst register +0.051)
      - 0
-     - +0.02 (global route)
+     - +0.045 (fast)
      - 0
-     - n/a
-     - n/a
+     - 0 (router)
+     - 1.27
      - `r29_register_stage.rst`_
    * - r29x
      - 7c9ad77, resumed at e2deb3a (second clean clone, empty build folder)

@@ -92,18 +92,52 @@ ended at +0.027 ns at sign-off. A trial from r29's chains stage with a read
 margin of 0.05 ns (r29e) delayed those memories by one buffer and read
 0.593 ns of skew, with the worst read at 0.111 ns at the tree stage.
 
-A second trial from the same stage with a read margin of 0.10 ns (r29f, run
-beside the release run r29r) read 0.602 ns, and met setup and hold at global
-route after repair (0.00 ns on the lockup latches, TNS 0, hold +0.02 ns)::
+A second trial from the same stage with a read margin of 0.10 ns (r29f) read
+0.602 ns at the tree stage and met setup and hold at global route after
+repair (0.00 ns on the lockup latches, TNS 0, hold +0.02 ns)::
 
    FLOW tree after balancing: core_clk registers 2.204 to 2.708 ns, memories 2.106 to 2.465 ns, skew 0.602 ns
 
 Its worst read is again 0.111 ns at the tree stage, on the upper east
-capture memory (``g_cap[3].g_sym[1]``). On r29 the worst capture read lost
-0.06 ns between the tree stage (0.229 ns) and sign-off (+0.169 ns), so a
-build at either margin would be expected near +0.05 ns at sign-off: above
-1.0's +0.027 ns but under the +0.10 ns aim. The tree aim and the setup aim
-meet at these reads, and r29 keeps the setup aim. Neither trial was routed.
+capture memory (``g_cap[3].g_sym[1]``), since the next 0.12 ns buffer step
+lands on the same count as at 0.05 ns. r29f was then routed and taken
+through both ECO rounds and GDS (``make final gds``, after r29r), and its
+final database was timed by ``signoff run --only parasitics,slack`` in its
+own folder and by the project's tree script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r29 (margin 0.15 ns)
+     - r29f (margin 0.10 ns)
+   * - core_clk skew, tree stage
+     - 0.702
+     - 0.602
+   * - core_clk skew, final with sign-off's parasitics
+     - 0.720
+     - 0.680
+   * - worst register on the extracted route before the ECO
+     - +0.175
+     - +0.004
+   * - worst register at sign-off (``func``, slow)
+     - +0.169
+     - +0.051
+   * - hold at sign-off (fast)
+     - +0.054
+     - +0.045
+   * - route stage (s)
+     - 4,433
+     - 2,855
+
+The memory read lost 0.06 ns from the tree stage to sign-off, as on r29, and
+ends at +0.051 ns (``cap_rdata[503]``). Before the ECO the worst path is in
+the comb update (``tag_pass[5]`` to ``corr_re[24]``, +0.004 ns, r29: +1.356
+ns): an ``o21ai_1`` drives 97 fF with a 1.46 ns slew, behind four ``buf_1``
+placement buffers on the tag's fanout, and its launch leaf is 0.26 ns later
+than its capture leaf. The slow-driver step of the ECO mended it. The tree
+grew 0.078 ns in routing (r29: 0.018 ns). So r29f meets the tree aim at the
+tree stage and misses both setup aims, and r29 keeps the 0.15 ns margin.
 
 On the routed database with the route's extraction, the project's tree
 script read core_clk at 1.912 to 2.631 ns, skew 0.719 ns, so routing added

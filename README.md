@@ -97,8 +97,10 @@ Open, none of them a requirement target:
   memories' reads set its bottom: with the corrected estimate they have 0.23 to 0.27 ns at the
   tree stage and take no lead at a read margin of 0.15 ns. Margins of 0.05 and 0.10 ns gave
   0.593 and 0.602 ns at the tree stage (trials r29e and r29f), both with the worst read at
-  0.111 ns there, which on r29's loss to sign-off (0.06 ns) would end near +0.05 ns against the
-  +0.10 ns setup aim. Neither was built further (row R38).
+  0.111 ns there. r29f, routed through the ECO rounds, ended at 0.680 ns of skew with the worst
+  register at +0.004 ns before the ECO and +0.051 ns at sign-off's slack check, missing both
+  setup aims (+0.05 and +0.10 ns), so release 1.1 keeps r29. The best tree-stage figure is
+  0.593 ns (r29e); what limits it is the east capture memories' read slack (row R38).
 - The multiplier is not fenced beside the comb memories' read ports. A fence there raised the
   tree's latest register before balancing from 2.88 to 3.01 ns (r29b). Its output registers, 23
   cells, stand in the comb channel beside the rotation that they feed (row R32).
