@@ -215,9 +215,42 @@ the mean arrival of its own clock (the lanes' ``rx_clkL``, the AHB ports' ``hclk
 
 A budget counted from the mean arrival means that the neighbour's registers see the clock at the
 same time as the block's. The search block shares ``core_clk``, so the top's tree must reach the
-search block's port registers with the block's mean insertion (2.204 ns at slow, 0.925 ns at fast,
-r29s) within the 0.8 ns skew budget. Timed from the clock pin instead, the handoff inputs read 1.04
-(``ssb_valid``) to 1.64 ns (``ssb_cell_id``) short of hold at slow on r29's models. The AHB budgets are large because the bus
+search block's port registers at the block's mean insertion, within the limits below. A clock that
+comes early there takes from the hold slack of the handoff inputs and the setup slack of the report
+outputs, and one that comes late from the setup slack of the inputs and the hold slack of the
+outputs. The limits are the worst of these slacks in sign-off's timing of r29's layout (run r29y),
+with the budgets above unchanged.
+
+.. list-table:: Arrival of core_clk at the search block's port registers, from the block's mean insertion (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion
+     - Earliest
+     - Set by
+     - Latest
+     - Set by
+   * - slow
+     - 2.204
+     - -0.342
+     - hold of ``ssb_cell_id[2]``
+     - +0.575
+     - hold of ``rpt_timing[5]``
+   * - typical
+     - 1.388
+     - -0.176
+     - hold of ``ssb_cell_id[2]``
+     - +0.332
+     - hold of ``rpt_timing[5]``
+   * - fast
+     - 0.925
+     - -0.087
+     - hold of ``ssb_cell_id[2]``
+     - +0.206
+     - hold of ``rpt_timing[5]``
+
+Timed from the clock pin instead, the handoff inputs read 1.04 (``ssb_valid``) to 1.64 ns
+(``ssb_cell_id``) short of hold at slow on r29's models. The AHB budgets are large because the bus
 controller is far away.
 
 Resets

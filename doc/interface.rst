@@ -144,9 +144,10 @@ SSB handoff
 
 ``ssb_ready`` is high while all of these hold: ``CTRL.enable`` is 1, the core is out of reset, no
 occasion is in progress and no report is waiting. It comes from a flop. It rises in the cycle after
-the conditions start to hold (at the earliest the cycle after a report is taken) and is low in the
-cycle after a transfer. A transfer happens at a ``core_clk`` edge with ``ssb_valid`` and
-``ssb_ready`` both high. The block samples the payload at that edge only.
+the conditions start to hold, except after a report is taken, when it is high in the next cycle,
+the first in which ``rpt_valid`` is low. It is low in the cycle after a transfer. A transfer
+happens at a ``core_clk`` edge with ``ssb_valid`` and ``ssb_ready`` both high. The block samples
+the payload at that edge only.
 
 .. list-table:: Handoff payload
    :header-rows: 1
@@ -164,12 +165,12 @@ cycle after a transfer. A transfer happens at a ``core_clk`` edge with ``ssb_val
      - coarse frequency word, the upper 16 bits of ``F_occ``, used when ``freq_reload`` is set
 
 The handoff must be placed in the frame. At arming, 32 core cycles after the transfer, every
-present lane must have passed aligned index ``max(start_0, start_1) + 1023`` of its current frame
-and must not yet have reached ``start_0`` of the next frame. The block does not check this. The
-search block meets it by offering the handoff after both windows have ended on the latest lane
-(16 samples of skew after the earliest) and more than 9 samples before the next frame's window 0
-begins on the earliest lane. A handoff outside this zone can give a report that mixes two
-frames.
+present lane must be past both windows of one frame (aligned index
+``max(start_0, start_1) + 1023``, a strobe may follow) and short of the earlier start,
+``min(start_0, start_1)``, in the next frame. The block does not check this. The search block meets it by offering the handoff after both
+windows have ended on the latest lane (16 samples of skew after the earliest) and more than 9
+samples before the earlier window of the next frame begins on the earliest lane. A handoff
+outside this zone can give a report that mixes two frames.
 
 Report
 ------
@@ -280,7 +281,7 @@ the value it took.
      - ``STATUS``
      - RO
      - [0] busy. [1] report waiting. [5:2] lane present. [9:6] ``load_pending``. [10]
-       ``freq_reload``. [14:11] lane overflow, sticky
+       ``freq_reload``. [14:11] lane overflow, sticky until the core reset (a flush keeps it)
      -
      -
    * - 0x00C
@@ -382,7 +383,8 @@ the value it took.
    * - 0x054
      - ``CYCLES_LAST``
      - RO
-     - [31:0] cycles of the last occasion, from its last capture write to ``rpt_valid``
+     - [31:0] cycles of the last occasion, from its last capture write, or from its handoff when it
+       made none, to ``rpt_valid``
      - 0
      -
    * - 0x060 to 0x06C
@@ -406,7 +408,7 @@ the value it took.
 
 Unused field bits read 0 and ignore writes. ``STATUS.busy`` is 1 from the cycle after a handoff up
 to the cycle before ``rpt_valid`` rises, and ``STATUS.report waiting`` equals ``rpt_valid``. A lane
-that does not take part keeps its ``CAPT_CYCLE`` value.
+that writes no window 0 sample in an occasion keeps its ``CAPT_CYCLE`` value.
 
 Software notes:
 
@@ -472,9 +474,10 @@ Where requests meet
    * - Lane becomes present during an occasion
      - It takes part from the next handoff.
    * - AHB read or write and the core in reset
-     - ERROR while the register port is in reset. A read that is waiting for its response when the
-       port enters reset ends with ERROR. A write accepted in the two hclk cycles before the port
-       sees the core reset is dropped, which has the same outcome as a write cleared by that reset.
+     - ERROR while the register port is in reset. A read waiting for its response, or a write
+       waiting for room in the request FIFO, when the port enters reset ends with ERROR. A write
+       accepted in the two hclk cycles before the port sees the core reset is dropped, which has
+       the same outcome as a write cleared by that reset.
    * - ``hresetn`` with writes in the request FIFO
      - The writes are lost. An entry that the core side is taking is executed whole or not at all.
        The order between a posted write and ``hresetn`` is free for writes that completed within
@@ -489,8 +492,8 @@ First cycle after each reset
 * After ``hresetn`` rises, a transfer in the first hclk cycle is served normally, provided the core
   is out of reset.
 * After ``core_rst_n`` rises, transfers get ERROR until the hclk side of the register port leaves
-  reset two hclk edges later. The first transfer after that is served, and the register file
-  already runs by the time it arrives.
+  reset two hclk edges later. A transfer sampled at the second edge still gets ERROR. The first
+  transfer after that is served, and the register file already runs by the time it arrives.
 * After the core reset, ``ssb_ready`` and ``rpt_valid`` are low, all lanes are absent,
   ``load_pending`` is 1111 and ``freq_reload`` is 1. No handoff is taken until ``CTRL.enable`` is
   written.

@@ -508,6 +508,16 @@ estimate in tracks, area is standard cells in mm2.
      - 0 (deck)
      - 1.27
      - `r29r_release.rst`_
+   * - r29y
+     - e651b8e (``make signoff`` in an empty build folder on a new machine, without ``--record``)
+     - third build of r29: abstract and models equal the committed ones; SIGNOFF PASS, record 18 of 18; every project check passes; start utilisation 52.9% and 54.4%; port slacks of the handoff and report
+     - +0.169
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - 0 (deck)
+     - 1.27
+     - `r29y_third_build.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -538,3 +548,4 @@ estimate in tracks, area is standard cells in mm2.
 .. _r28b_clean_rebuild.rst: r28b_clean_rebuild.rst
 .. _r29_register_stage.rst: r29_register_stage.rst
 .. _r29r_release.rst: r29r_release.rst
+.. _r29y_third_build.rst: r29y_third_build.rst

@@ -25,7 +25,7 @@ run in [runs/](runs/README.rst) and the commit that gave them.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,503 (worst of the workload run) | r29s (bench), a9b3e9e |
+| Occasion length, one butterfly unit | at most 60,000 core cycles | 48,503 (worst of the workload run, `EDGE_WINDOW` 32) | r29s (bench), a9b3e9e |
 | Deskew for arrival offsets up to 16 samples | all lanes on one sample index | 0 samples of error (skews 0, 7, 16) | r29s (bench `test=skew`), a9b3e9e |
 | Pin-to-capture latency over resets and clock phases | repeats within one core cycle | spread 0.891 cycles | r29s (bench `test=skew`), a9b3e9e |
 | core_clk setup, slow corner, 5% OCV, 3% uncertainty | no negative slack | met at every corner in both modes, worst register +0.169 ns (func slow) | r29s, a9b3e9e |
@@ -36,7 +36,7 @@ run in [runs/](runs/README.rst) and the commit that gave them.
 | Gray bus, source flop to first synchroniser flop | 4.0 ns, spread 1.0 ns | 0.536 ns worst, 0.107 ns spread (12 buses, final layout, sign-off's SPEF) | r29s (own script), a9b3e9e |
 | AHB-Lite, handoff and report budgets | 10.0 ns, 3.4 ns | constrained; sdc and constrained pass | r29s, a9b3e9e |
 | Slew, capacitance and fanout | Liberty's limits | met, every port buffered | r29s, a9b3e9e |
-| Starting utilisation | 53% | 53.0% of the L after the scan swap, 54.8% at global placement | r11 (floorplan check), 14983ab |
+| Starting utilisation | 53% | 52.9% of the L after the scan swap, 54.4% at global placement | r29y (floorplan check), e651b8e |
 | Static IR drop per rail | 3% | 0.100% worst rail (1.20 mV, VDD), at 42.3 mW from the workload | r29s, a9b3e9e |
 | Die area | at most 5,457,000 um2 | 5,457,000 um2 (2,550 x 2,140 um box of the L) | r29s, a9b3e9e |
 | Cells, buffers and ties aside | at most 93,000 (62,000 planned) | 78,471 (83,858 at synthesis, 7,245 registers) | r29s, a9b3e9e |
